@@ -1,0 +1,547 @@
+Floorplan and clocking
+======================
+
+The top level is a 2:1 rectangle. Two rows of four tiles face a central
+spine that holds all 20 SRAMs, the crossbar lanes and the bank control. The
+ray intake, slot allocator and AXI registers sit in a west strip, and the
+leaf and done merge in an east strip. The sizes below are derived from the
+macros' LEF files, the technology LEF and a few estimates. Every figure
+marked as an estimate is replaced by the flow's measured figure when that
+exists, and the tile outline is fixed from the measured area at RTL freeze.
+
+Tile outline
+------------
+
+The tile's cells are estimated at about 3,400 um\ :sup:`2` after scan. At
+58% utilization the tile needs 3,400 / 0.58 = 5,860 um\ :sup:`2`, and a 3:2
+rectangle of that area is 94 x 62 um (5,828 um\ :sup:`2`). These are
+estimates. The tile routes on M1 to M5 and has its supply pins on M5 straps,
+so the top can route on M6 and M7 over it.
+
+Top outline
+-----------
+
+The north row holds tiles 0 to 3 in R0, west to east. The south row holds
+tiles 4 to 7 in MX, so that tile *i* + 4 lies below tile *i* and both have
+their pins on the spine edge. Channels between tiles are 12 um wide, the
+largest allowed.
+
+.. list-table:: Top regions (estimates, from the tile outline)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - West strip
+     - 0 to 35 (0 to 29 beside the macro row)
+     - 0 to 235
+     - AXI registers, ray intake, slot allocator, ``axi_rst_n`` synchroniser
+   * - Tile columns
+     - 35 to 129, 141 to 235, 247 to 341, 353 to 447
+     - 5.5 to 67.5 (south), 167.5 to 229.5 (north)
+     - Tiles 4 to 7 and 0 to 3
+   * - Middle channel
+     - 235 to 247
+     - 5.5 to 229.5
+     - Clock trunk, L1 bus, repeaters
+   * - Spine
+     - 29 to 453
+     - 67.5 to 167.5
+     - Band of cells (8 um), macro row (84 um), band of cells (8 um)
+   * - East strip
+     - 447 to 467 (453 to 467 beside the macro row)
+     - 0 to 235
+     - Leaf and done merge, t-max path
+   * - North and south strips
+     - 35 to 447
+     - 229.5 to 235, 0 to 5.5
+     - Buffers of the north ports, which must stand beside their pins and
+       cannot stand on a tile
+
+The width is 35 + 4 x 94 + 3 x 12 + 20 = 467 um and the height is 5.5 + 62 +
+100 + 62 + 5.5 = 235 um, a ratio of 1.99. The south strip matches the north
+one, which keeps the spine on the die's centre line and the west and east
+pins centred on it. The fill feeder, the matcher and the
+``rst_n`` synchroniser sit in the spine bands at the centre, beside the
+middle channel.
+
+Spine segments
+--------------
+
+Each tile pair (tiles *i* and *i* + 4) owns the segment of the spine between
+them. A segment is one tile pitch wide, 94 + 12 = 106 um, centred on its
+pair, and holds five macros.
+
+.. list-table:: Macros (from their LEF files)
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Per segment
+   * - Stack bank
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2, stacked in one 16.72 um slot, tile *i*'s bank to the north
+   * - Ray-state bank
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1, centred in the 84 um row
+   * - Node-buffer bank
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2, banks 2\ *i* and 2\ *i* + 1
+
+Every macro has its signal pins on M4 along its left edge and blocks M1 to
+M4. Macros are placed R0 (or MY, which moves the pins to the right edge),
+never rotated, so that the pins face a channel of standard cells at least 5
+um wide. From west to east a segment holds the stack slot, the ray-state
+bank and the two node banks, each with its channel on its pin side.
+
+.. list-table:: Segment width
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+   * - Stack slot, ray-state bank, two node banks
+     - 16.72 + 33.25 + 16.72 + 16.72 = 83.41
+   * - Four pin channels of 5 um
+     - 20.00
+   * - Total
+     - 103.41
+   * - Segment (tile pitch)
+     - 106.00
+   * - Spare
+     - 2.59
+
+The order follows the tiles' pins, so the stack slot lies beside the stack
+pins and the ray-state bank beside the ray-state pins. The rows left above
+and below the ray-state bank (18.6 um each) hold its control and the stack
+bank control. A tile narrower than 91.4 um leaves no room for the macros at
+these channel widths, so check the spare width again when the outline is
+fixed.
+
+Pins
+----
+
+A tile has 597 signal pins (the 40 ports of the tile interface table in the
+Specification, Tile interface). They all lie on M5 along the spine edge,
+where the 94 um edge offers 94 / 0.048 = 1,958 M5 tracks. At a pitch of
+three tracks (0.144 um) the pins take 86.0 um and leave 4 um at each corner.
+
+.. list-table:: Tile pins, west to east along the spine edge
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Span (um from the west corner)
+   * - Stack
+     - ``stk_*``
+     - 138
+     - 4.0 to 23.9
+   * - Ray state
+     - ``rs_*``, ``start_*``
+     - 177
+     - 23.9 to 49.4
+   * - Clock
+     - ``clk``
+     - 1
+     - 49.4
+   * - Crossbar
+     - ``xbar_*``
+     - 137
+     - 49.5 to 69.2
+   * - Requests
+     - ``req_*``, ``grant_*``
+     - 48
+     - 69.2 to 76.1
+   * - Leaf
+     - ``out_*``
+     - 45
+     - 76.1 to 82.6
+   * - Done
+     - ``release_*``, ``free_*``, ``tmax_*``
+     - 41
+     - 82.6 to 88.5
+   * - Reset and scan
+     - ``rst_n``, ``scan_*``
+     - 10
+     - 88.5 to 90.0
+
+The clock pin sits near the middle of the edge so that the tile's tree
+starts on its centre line.
+
+The top has 731 signal pins. West and east pins are on M6, north pins on M7,
+because a north pin lies above a tile that blocks M1 to M5.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+     - Span
+   * - West
+     - Ray stream (258) centred on the spine, AXI with ``axi_clk`` and
+       ``axi_rst_n`` (108) to the north of it, scan (34) to the south
+     - 400
+     - 0.512 um (8 M6 tracks)
+     - 205 um of 235
+   * - North
+     - Node fetch and ``node_rsp_data[47:0]`` above tile 1, the rest of
+       node data above tile 2, ``clk`` and ``rst_n`` above the middle
+       channel
+     - 182
+     - 1.024 um (16 M7 tracks)
+     - 92 um over each of tiles 1 and 2
+   * - East
+     - Leaf (66), done (42), t-max (41)
+     - 149
+     - 0.64 um (10 M6 tracks)
+     - 95 um, within the spine's height
+
+Track budget
+------------
+
+East-west wires cross the spine's cuts between segments. Over the macro row
+only M6 runs east to west, because the macros block M1 to M4. Over the tiles
+the top has M6 and M7, and M6 is the east-west layer. The capacity below
+counts M6 at its 0.064 um pitch. The top's M6 straps are taken as a VDD and
+VSS pair of 0.288 um every 5.4 um, which blocks 12 of every 84 tracks (14%),
+and the router's layer adjustment of 0.25 is taken off the rest. Both
+derates are estimates until the grid and the global route exist.
+
+.. list-table:: M6 capacity at one cut (estimate)
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Tracks
+     - After straps
+     - Usable
+   * - North tile row
+     - 62
+     - 968
+     - 830
+     - 623
+   * - North band
+     - 8
+     - 125
+     - 107
+     - 80
+   * - Macro row
+     - 84
+     - 1,312
+     - 1,125
+     - 844
+   * - South band
+     - 8
+     - 125
+     - 107
+     - 80
+   * - South tile row
+     - 62
+     - 968
+     - 830
+     - 623
+   * - Total
+     - 224
+     - 3,498
+     - 3,001
+     - 2,250
+
+Each of the 8 banks drives a 136-bit lane to all 8 tiles, and every segment
+holds the multiplexers of its own two tiles, so all 1,088 lane wires cross
+every cut between segments. The other buses thin out toward the strip or
+segment that they serve. The cuts are named by the segments that they
+separate (W is the west strip and segment 0, E is segment 3 and the east
+strip).
+
+.. list-table:: Wires crossing each cut (estimate)
+   :header-rows: 1
+
+   * - Bus
+     - W
+     - 0 | 1
+     - 1 | 2
+     - 2 | 3
+     - E
+   * - Crossbar lanes, 8 x 136
+     - 0
+     - 1,088
+     - 1,088
+     - 1,088
+     - 0
+   * - Ray intake: ray-state write (185), start (28), selects and valids,
+       ``free_*`` back
+     - 273
+     - 258
+     - 243
+     - 228
+     - 0
+   * - Leaf and done records, 45 a tile
+     - 0
+     - 90
+     - 180
+     - 270
+     - 360
+   * - Done ID lookup
+     - 0
+     - 39
+     - 40
+     - 41
+     - 42
+   * - t-max updates and releases
+     - 0
+     - 37
+     - 41
+     - 45
+     - 49
+   * - Fill writes from the spine centre
+     - 0
+     - 138
+     - 140
+     - 138
+     - 0
+   * - Requests, grants, lane selects, bank control
+     - 0
+     - 124
+     - 248
+     - 124
+     - 0
+   * - Resets, counter events, scan, clock trunk
+     - 80
+     - 60
+     - 40
+     - 20
+     - 10
+   * - Total
+     - 353
+     - 1,834
+     - 2,020
+     - 1,954
+     - 461
+   * - Share of 2,250 usable tracks
+     - 16%
+     - 81%
+     - 90%
+     - 87%
+     - 20%
+
+The centre cut is the tightest. About 800 lane wires run over the macro row
+(95% of its usable tracks), and the other 290 run over the tile rows with
+the remaining buses (87% of the tracks over the rows and bands). Repeaters
+stand in the bands and in the channels between tiles. M4 in the two bands
+(about 330 tracks) is not counted and is the reserve. The wider spacing for
+high-activity lanes is applied only on tracks that are left over after the
+global route.
+
+L1 bus
+------
+
+The 180 wires of the node fetch and node data ports run south from their
+pins on M7 over tiles 1 and 2 (1,468 M7 tracks over each tile) to the north
+band, and then to the fill feeder at the spine centre. The middle channel
+carries the clock trunk, ``rst_n`` and any part of the bus that needs
+repeaters, on M5 and M7. Its 12 um hold 250 M5 and 187 M7 tracks, or about
+280 after the same derates, so the bus fits there even if all of it is
+routed through the channel.
+
+Pop loop and crossbar read
+--------------------------
+
+Both budgets are worked at 1.0 ns with 30 ps of setup uncertainty and a 5%
+derate on cells, nets and the clock. The SRAM Liberty has one table for
+every corner (218 ps clock to output, 50 ps setup and hold), so sign-off
+derates those instances by 10% and every SRAM figure here is an estimate.
+Wire and cell delays are estimates from STA of repeated M6 with the
+platform's layer resistance and capacitance, on RVT cells at the slow
+corner: a BUFx12f every 120 um gives about 0.55 ps/um.
+
+A pop's round trip takes 3 of the 7 cycles allowed, because the stack bank
+lies beside the tile's stack pins.
+
+.. list-table:: Pop round trip
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Decision, and the pop's request into the tile's ``stk_*`` registers
+   * - 1
+     - ``stk_*`` to the stack bank's pins, read at the end of the cycle
+   * - 2
+     - SRAM output on ``stk_rdata`` into the tile's input register
+   * - 3
+     - The ray's next decision
+
+.. list-table:: Pop round trip, boundary paths (ps, estimates)
+   :header-rows: 1
+
+   * - Item
+     - Cycle 1
+     - Cycle 2
+   * - Launch (SDFH clock to output, or SRAM 218 ps + 10%)
+     - 95
+     - 240
+   * - Wire inside the tile and across the band
+     - 50
+     - 75
+   * - Hold buffers at the SRAM inputs (about five)
+     - 100
+     - 0
+   * - 5% data derate
+     - 12
+     - 4
+   * - Setup (SRAM 50 ps + 10%, or SDFH)
+     - 55
+     - 30
+   * - Uncertainty
+     - 30
+     - 30
+   * - Clock derate on the unshared tree (5% of about 400 ps, both sides)
+     - 40
+     - 40
+   * - Total of 1,000
+     - 382
+     - 419
+
+A crossbar read follows the grant and the tile's answer. Its beats reach the
+lane 3 cycles after the answer when nothing waits, and one a cycle after
+that.
+
+.. list-table:: Crossbar read
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Matcher grant into the tile
+   * - 1
+     - The tile's answer (``req_*``), registered at the matcher
+   * - 2
+     - Address into the bank address register beside the granted bank
+   * - 3
+     - Bank address register to the SRAM pins, read at the end of the cycle
+   * - 4
+     - SRAM output, lane, 8:1 multiplexer, tile input register (beat 0)
+   * - 5 to 7
+     - Beats 1 to 3
+
+Cycle 4 holds the longest planned path of the top. The worst lane runs from
+bank 0 to the multiplexers of segment 3, about 360 um.
+
+.. list-table:: Crossbar read, cycle 4 (ps, estimates)
+   :header-rows: 1
+
+   * - Item
+     - Delay
+   * - SRAM clock to output, 218 ps + 10%
+     - 240
+   * - Lane: source buffer and three BUFx12f stages over 360 um of M6
+     - 216
+   * - 8:1 multiplexer, three AO22x2 levels
+     - 115
+   * - Band to tile pin, pin to input register
+     - 60
+   * - 5% data derate
+     - 20
+   * - Setup (SDFH)
+     - 30
+   * - Uncertainty
+     - 30
+   * - Clock derate on the unshared tree
+     - 40
+   * - Total of 1,000
+     - 751
+
+The remaining 249 ps cover up to 100 ps of skew between the SRAM and the
+tile register and leave about 150 ps for detour and crowding.
+
+Tile port budget
+----------------
+
+A tile port path is split at the tile pin. Outside the tile the longest wire
+to a top register is about 360 um (tile 0's leaf group to the east strip,
+and tile 3's ray-state group to the west strip). A register's clock to
+output (95 ps) and that wire (about 200 ps) give about 300 ps, so the tile
+is constrained with 300 ps of outside delay on each input and output. The
+register right behind each tile pin needs about 100 ps of the remaining 670
+ps.
+
+The lane inputs are the exception. ``xbar_*`` arrive about 600 ps after the
+clock (SRAM, lane and multiplexer in the table above), so the tile is
+constrained with 600 ps of outside delay on them. The stack and ray-state
+banks sit beside the tile, and their outputs arrive within 300 ps (240 ps
+for the SRAM and under 60 ps of wire).
+
+Clock tree
+----------
+
+``clk`` enters on the north edge above the middle channel. Its trunk runs
+south through the channel to the spine on M7, along the bands to each
+segment on M6, and to each tile's clock pin. The longest trunk, to a south
+tile at the end of the spine, is about 330 um. ``axi_clk`` enters on the
+west edge and reaches only the west strip. Its tree is balanced to the core
+tree's latency at the crossing registers. The SRAM clock pins hang on the
+top's register tree, not on a tree of their own.
+
+Insertion delay is measured flat, from the ``clk`` port to every flip-flop,
+clock gate and SRAM clock pin, tiles included. It must stay within 595 ps
+with a skew within 100 ps, so every sink is planned into a window of 490 to
+590 ps.
+
+.. list-table:: Insertion delay budget (estimates)
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - Top trunk, ``clk`` port to the tile clock pins
+     - 300
+   * - Inside a tile, clock pin to flip-flops and clock gates
+     - 250
+   * - Tile sinks
+     - 550, within 515 to 590
+   * - Top flip-flops, balanced to the tile sinks
+     - 520 to 580
+   * - SRAM clock pins, early by up to 60 ps to save hold buffers
+     - 490 to 550
+   * - Limit
+     - 595, skew 100
+
+Supply and IR drop
+------------------
+
+Static IR drop is limited to 3% of the supply for each rail, and the limit
+is shared between the levels because their drops add. Power and drop are
+computed at the typical corner (0.70 V), with each SRAM counted at 3 mW. The
+top carries all 20 SRAMs (60 mW) and the current of every tile over long M6
+and M7 paths, so it gets the larger share.
+
+.. list-table:: IR-drop shares
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.70 V
+     - Measured from
+   * - Tile
+     - 1.0%
+     - 7 mV
+     - its M5 supply pins
+   * - Top
+     - 2.0%
+     - 14 mV
+     - its M7 straps, to every cell, SRAM pin and tile supply pin
+   * - Total
+     - 3.0%
+     - 21 mV
+     -
+
+Tiles use M1 and M2 rails with M5 straps. The top adds M5 straps over the
+macros, joined to the SRAMs' M4 rails, and an M6 and M7 mesh that reaches
+the tiles' M5 pins from M6. The top is fed at its M7 straps, and the chip's
+grid above M7 is outside this budget.
