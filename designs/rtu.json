@@ -67,12 +67,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=order",
+      "+test=overflow",
+      "+test=tmax",
+      "+test=misses",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=regs",
+      "+test=rebuild",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/traverse.py",
   "macros": [
+    "rtu_tile",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_64x256"

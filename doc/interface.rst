@@ -367,7 +367,9 @@ Only then are rays accepted.
 
 ``ROOT_LOADED`` clears when ``ROOT`` is written, when ``ENABLE`` is written
 to 0, on an AXI reset and on a core reset. While it is clear no ray is
-accepted, and rays in flight finish with the root they started with.
+accepted, and rays in flight finish with the root they started with. Intake
+closes at most 8 core cycles after the write data of such a write is
+accepted, so a ray accepted in those cycles still starts on the old root.
 
 To load a new hierarchy, clear ``ENABLE``, wait until ``STATUS.BUSY`` reads
 0, write the new nodes, write ``ROOT`` if the root moved, and set ``ENABLE``.
@@ -376,10 +378,13 @@ Every node is then fetched afresh from the L1.
 Resets
 ------
 
-Each reset is taken at any time, asynchronously, and acts two edges of its
-own clock later. Hold ``rst_n`` low for at least 4 ``clk`` cycles and
-``axi_rst_n`` for at least 4 ``axi_clk`` cycles. In ``scan_mode`` the reset
-ports act at once.
+Each reset may change at any time, asynchronously. A core reset acts from
+the fifth ``clk`` edge at which ``rst_n`` is sampled low until the fifth edge
+at which it is sampled high again. An AXI reset acts likewise from the third
+``axi_clk`` edge. The delay covers the two-stage synchroniser and the
+registers that carry the reset across the die. Hold ``rst_n`` low for at
+least 5 ``clk`` cycles and ``axi_rst_n`` for at least 3 ``axi_clk`` cycles.
+In ``scan_mode`` the reset ports bypass the synchronisers.
 
 A core reset (``rst_n``) resets the whole core clock domain, which includes
 the L1 and the triangle unit. It drops every ray, clears the node buffer's
