@@ -99,14 +99,17 @@ module rtu_merge
     end
     doubled = {candidates, candidates};
     ahead = doubled >> pointer;
-    pick = '0;
     pick_tile = '0;
     for (int i = TILES - 1; i >= 0; i--) begin
       if (ahead[i]) begin
-        pick = '0;
-        pick[3'(i + int'(pointer))] = 1'b1;
-        pick_tile = 3'(i + int'(pointer));
+        pick_tile = 3'(i) + pointer;
       end
+    end
+
+    // Decode through an unsigned index; a size cast of an int stays signed
+    pick = '0;
+    if (|ahead[TILES-1:0]) begin
+      pick[pick_tile] = 1'b1;
     end
   end
 
