@@ -212,7 +212,7 @@ Ray stream
 
 A ray is accepted when intake is enabled (``CTRL.ENABLE``), the root copies
 are loaded, and a slot is free. ``ray_in_ready`` is low otherwise. Rays are
-accepted one a cycle at most. Each accepted ray gets a slot (bits 7:5 the
+accepted at most one every three cycles. Each accepted ray gets a slot (bits 7:5 the
 tile, bits 4:0 the ray within the tile). The slot is held until the ray-done
 record has been accepted on the done port. The order in which rays finish is
 free.
@@ -293,8 +293,9 @@ same path.
 Registers
 ---------
 
-The registers are on ``axi_clk``. Each address holds one 32-bit register.
-Writes take the byte strobes into account. Every access gets the OKAY
+The registers are on ``axi_clk``. Each address holds one 32-bit register,
+and address bits 1:0 are ignored. Writes take the byte strobes into account,
+and a write with no strobe set changes nothing. Every access gets the OKAY
 response. A read of an address not listed returns 0, and a write to it or to
 a read-only register is ignored. The RTU takes one access at a time: an
 address handshake is followed by its response before the next address is

@@ -367,8 +367,9 @@ receiving register at edge *e* + *n*.
 Start, update and release
   ``start_*``, ``tmax_*`` and ``release_*`` can all be valid in one cycle,
   for different rays or the same one, and are applied in the order update,
-  release, start. A release of a ray is followed by ``free_valid`` for it
-  within 4 cycles. The top sends a start only for a ray that the tile has
+  release, start, so a start cancels an update of the same ray in the same
+  cycle. An update reaches the ray's t-max two cycles after the port. A
+  release of a ray is followed by ``free_valid`` for it two cycles later. The top sends a start only for a ray that the tile has
   freed, and only after writing the ray's terms into the ray-state bank.
 
 Requests and grants
@@ -380,7 +381,7 @@ Requests and grants
   waiting for that bank (or for a root test, or to fetch). From edge *e* + 1
   ``req_mask``, ``req_root`` and ``req_fetch`` leave out the ray chosen, and
   the top reads them no earlier than edge *e* + 2 for the tile's next grant. A read grant puts
-  the line's four beats on the lane 3 to 8 cycles after the answer; a root
+  the line's four beats on the lane 4 cycles after the answer; a root
   grant sends a root-test burst; a fetch grant sends nothing, and the node
   arrives later as a node burst. A read of an invalid line returns a
   one-cycle miss (``xbar_kind`` 3) for the ray instead of a burst.
@@ -389,11 +390,14 @@ Bursts
   A burst is four consecutive lane cycles, the first with ``xbar_first``.
   Node bursts carry beats 0 to 3. If beat 0's own address differs from the
   ray's node address, the tile ignores the burst and the ray waits to fetch.
-  Root-test bursts carry no data; the tile uses its root copy. Root-copy
+  Root-test bursts carry zero data; the tile uses its root copy. A miss is
+  one cycle with ``xbar_first`` set and zero data. Root-copy
   loads carry the root's four beats to every tile, with ``xbar_ray`` 0, when
   no ray is in flight. ``rs_valid`` is high for one cycle in the window from
   two cycles before a node or root-test burst's first beat to its second
-  beat, and carries that ray's terms.
+  beat, and carries that ray's terms. The top sends them with beat 0 to
+  tiles 0 to 3 and with beat 1 to tiles 4 to 7, which share a bank with
+  them.
 
 Stack
   The tile drives the stack bank's pins from registers. Read data is on
@@ -404,8 +408,11 @@ Stack
 Leaf and done records
   ``out_data`` is {ray[4:0], child base[25:0], count[2:0], indices[7:0]}
   from the top bit down for a leaf request, and carries the ray in its top
-  five bits for a done record (``out_done`` high). A record is held until
-  ``out_ready``. A ray's done record follows its last leaf request.
+  five bits for a done record (``out_done`` high; the other bits are
+  undefined). ``out_ready`` is a one-cycle acknowledge: the top takes the
+  record shown at that edge, and the tile shows its next record from the
+  second edge after it, so the top acknowledges a tile at most once every
+  three cycles. A ray's done record follows its last leaf request.
 
 Ray state
   The ray-state word of 147 bits that reaches the tile is origin x, y, z
@@ -520,3 +527,41 @@ as does the top for its own logic.
      - 1
      - 1
      - both 5.0 ns, in phase
+
+Size and throughput
+-------------------
+
+The first synthesis of the tile at 32 rays gave 48,623 cells (12,023
+flip-flops), against the plan's estimate of about 25,000. The per-ray state
+(160 bits a ray in the tracker and the scheduler, with its read
+multiplexers) and the six exact plane units account for most of it. The
+sizing parameter was then set to the value that brings the tile nearest to
+25,000 cells, which is the bottom of its range: ``RAYS_PER_TILE`` = 16, for
+about 40,000 cells. The 25,000 estimate cannot be reached by this parameter
+alone. The records in ``runs/`` give the counts of each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RAYS_PER_TILE``
+     - Tile cells (Yosys and ABC, boundaries kept)
+     - Workload, nodes per cycle
+   * - 32
+     - 47,581
+     - 1.961
+   * - 24
+     - 43,601
+     - not run
+   * - 16
+     - 39,584
+     - 1.865
+
+The top's first synthesis gave 21,190 cells against the estimate of 17,000,
+mostly in the crossbar (7,773 cells).
+
+The workload case visits 0.135 leaf requests per node test, well below the
+0.5 that the leaf port allows at 2 nodes a cycle. The throughput target of 2
+nodes a cycle equals the capacity of the eight banks and the eight tiles, so
+every frame of every tile must carry a node test. With 16 rays a tile runs
+out of rays waiting on distinct banks more often than with 32, which costs
+about 5% of the workload's figure.

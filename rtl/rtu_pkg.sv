@@ -3,7 +3,7 @@
 package rtu_pkg;
 
   // Sizing
-  localparam int RAYS_PER_TILE = 32;
+  localparam int RAYS_PER_TILE = 16;
   localparam int TILES = 8;
   localparam int BANKS = 8;
   localparam int STACK_DEPTH = 8;
