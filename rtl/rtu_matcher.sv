@@ -134,14 +134,20 @@ module rtu_matcher
   always_comb begin
     logic [2 * TILES - 1:0] doubled;
     logic [2 * TILES - 1:0] ahead;
-    fetch_pick = '0;
+    logic [2:0] fetch_tile;
     doubled = {fetch_candidates, fetch_candidates};
     ahead = doubled >> fetch_pointer;
+    fetch_tile = '0;
     for (int i = TILES - 1; i >= 0; i--) begin
       if (ahead[i]) begin
-        fetch_pick = '0;
-        fetch_pick[3'(i + int'(fetch_pointer))] = 1'b1;
+        fetch_tile = 3'(i) + fetch_pointer;
       end
+    end
+
+    // Decode through an unsigned index; a size cast of an int stays signed
+    fetch_pick = '0;
+    if (|ahead[TILES-1:0]) begin
+      fetch_pick[fetch_tile] = 1'b1;
     end
   end
 
