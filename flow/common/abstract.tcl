@@ -1,0 +1,72 @@
+# Block abstract: LEF, or the Liberty view of one corner
+
+source flow/common/open.tcl
+set view $::env(FLOW_VIEW)
+
+# The constant that drives a net through buffers, or ""
+proc constant_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+      TIELO* {return 0}
+      TIEHI* {return 1}
+      BUF* {set net [[$driver findITerm A] getNet]}
+      default {return ""}
+    }
+  }
+}
+set output $::env(FLOW_OUTPUT)
+
+if {$view eq "lef"} {
+  read_db $::env(FLOW_INPUT)
+  write_abstract_lef -bloat_occupied_layers $output
+  set line "abstract: LEF of $::env(FLOW_TOP) written"
+} else {
+  # The constraints leave the clock port undriven for a timing model
+  set ::timing_model 1
+  open_stage $view
+  estimate_parasitics -placement
+  write_timing_model -library_name $::env(FLOW_TOP)_$view -cell_name $::env(FLOW_TOP) $output
+
+  # Finish the model
+  # It lists the supply nets as plain inputs, while the LEF has them as
+  # power pins, so they are dropped. Outputs that the block ties off have
+  # no arc, and would leave what they feed unconstrained at the top, so
+  # they get their constant as a function.
+  set file [open $output]
+  set text [read $file]
+  close $file
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      set pattern [format {\n *pin\("%s"\) \{[^\}]*\}} [$net getName]]
+      regsub $pattern $text "" text
+    }
+  }
+  set constants {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set value [constant_of [$bterm getNet]]
+    if {$value eq ""} continue
+    set name [$bterm getName]
+    set pattern [format {(pin\("%s"\) \{\n( *)direction : output;)} [string map {[ \\[ ] \\]} $name]]
+    regsub $pattern $text "\\1\n\\2function : \"$value\";" text
+    lappend constants "$name=$value"
+  }
+  set file [open $output w]
+  puts -nonewline $file $text
+  close $file
+  puts "Tied outputs: $constants"
+  set line "abstract: $view Liberty of $::env(FLOW_TOP) written"
+}
+
+set summary [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).summary w]
+puts $summary $line
+close $summary

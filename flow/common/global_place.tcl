@@ -1,0 +1,29 @@
+# Global placement
+
+source flow/common/open.tcl
+source flow/common/scan.tcl
+open_stage
+
+# Place for timing and routability
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+
+# Stitch the chains in order of location, in bands of ten rows
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set lengths [stitch_chains [expr {10 * $row_height}]]
+puts "Stitched [llength $lengths] scan chains of $lengths flops"
+
+# Buffer the ports
+# buffer_ports skips inputs under case analysis, so scan_en gets its own.
+# insert_buffer crashes without the two names.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+set buffer BUFx2_ASAP7_75t_[dict get $vt_tags [lindex $::env(FLOW_VT) 0]]
+insert_buffer -net scan_en -buffer_cell $buffer -buffer_name scan_en_buffer -net_name scan_en_buffered
+
+# Repair slew, capacitance and fanout
+repair_design
+global_connect
+
+save_stage
+report_stage

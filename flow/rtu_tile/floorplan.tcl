@@ -1,0 +1,54 @@
+# rtu_tile floorplan
+
+source flow/common/open.tcl
+source flow/common/scan.tcl
+open_stage
+
+# Count the cell area as it will be after the scan swap
+set area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![excluded [$inst getName]]} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts [format "Cell area after scan: %.1f um2" $area]
+
+# Size a 3:2 core at the target utilization
+# Die widths are whole multiples of 0.432 um (8 sites, 9 M5 tracks) and
+# heights of 2.16 um (8 rows, 45 M4 tracks), so that the tile sits on the
+# top's grids in either orientation.
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+set core_height [expr {sqrt($area / $core_utilization / $aspect_ratio)}]
+set core_width [expr {$core_height * $aspect_ratio}]
+set die_width [round_up [expr {$core_width + 2 * $core_margin}] 0.432]
+set die_height [round_up [expr {$core_height + 2 * $core_margin}] 2.16]
+set die [format "0 0 %.3f %.3f" $die_width $die_height]
+set core [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# Tie cells, one for each load
+set vt [dict get $vt_tags [lindex $::env(FLOW_VT) 0]]
+foreach {cell pin} [list TIELOx1_ASAP7_75t_$vt L TIEHIx1_ASAP7_75t_$vt H] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# Trade ABC's buffer trees and sizes for timing, before wires exist
+repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap
+
+# Taps and row ends
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$vt -endcap_master TAPCELL_ASAP7_75t_$vt
+
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "Die %.3f x %.3f um, core utilization %.1f%% after scan" \
+  $die_width $die_height [expr {100 * $area / $core_area}]]
+save_stage
+report_stage
