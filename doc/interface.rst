@@ -299,7 +299,9 @@ and a write with no strobe set changes nothing. Every access gets the OKAY
 response. A read of an address not listed returns 0, and a write to it or to
 a read-only register is ignored. The RTU takes one access at a time: an
 address handshake is followed by its response before the next address is
-accepted, and a write accepts its address and data together.
+accepted, and a write accepts its address and data together. When a write
+and a read wait together, they are taken in turn: the access taken is of the
+other kind than the one taken before.
 
 .. list-table::
    :header-rows: 1

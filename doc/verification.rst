@@ -216,11 +216,11 @@ directions are the FP32 reciprocals of directions aimed at the scene.
      - 176
      - 703, 64
    * - ``tmax``
-     - 320
+     - 376
      - 67
-     - 2,365
-     - 466
-     - 0.197
+     - 3,009
+     - 633
+     - 0.210
      - 0
      - 0, 0
    * - ``misses``
@@ -287,8 +287,12 @@ directions are the FP32 reciprocals of directions aimed at the scene.
   repeated against ``unbounded.hex``.
 
 ``tmax``
-  A shallow scene (67 nodes, four levels) with 320 rays, one in three with a
-  finite t-max, and an update for 278 of them. Most updates fall inside the
+  A shallow scene (67 nodes, four levels) with 376 rays, one in three with a
+  finite t-max, and an update for 278 of them. Forty rays start a few units
+  in the last place off a node's origin, which forces deep cancellation in
+  the node setup. Eight rays have a t-max exactly at the distance where
+  their leaves change, and eight have a t-max that saturates FP24 when it is
+  rounded up. Most updates fall inside the
   scene, and the rest are -0, negative, +infinity, a NaN, or above the ray's
   own t-max. The update changes the leaves of 97 rays. No ray overflows, so
   the leaves of ``bound.hex`` are a subset of those of ``expect.hex``, and a

@@ -616,6 +616,63 @@ def tmax_update(rng, tmax):
     return bits(rng.uniform(0.2, 1.3))
 
 
+def corner_ray(rng, line, node):
+    """Ray from a few units of the last place off a node's origin into its
+    box, so the node setup cancels most bits of the origin difference."""
+    origin = []
+    for axis in range(3):
+        start = fp24.from_fp32(node.origin_bits[axis], fp24.RZ)
+        while True:
+            offset = rng.randrange(1, 1 << rng.randint(1, 15))
+            moved = start + (offset if rng.random() < 0.5 else -offset)
+            if fp24.exponent(moved) not in (0, 255) and fp24.sign(moved) == fp24.sign(start):
+                break
+        origin.append(moved << 8)
+    inverse = []
+    for axis in range(3):
+        target = rng.uniform(float(node.lo[axis]), float(node.hi[axis]))
+        heading = f32(target - float(fp24.fp32_value(origin[axis])))
+        inverse.append(inverse_bits(rng, heading))
+    return Ray(ray_id(rng, line), origin, inverse, POSITIVE_INFINITY)
+
+
+SATURATED_TMAX = [0x7F7FFFFF, 0x7F7FFF80, 0x7F7FFF01]
+SHORT_TMAX = 0x7F7FBF00
+
+
+def saturated_ray(rng, line, lo, hi, box):
+    """Ray along +x through a triangle's box with an inverse of 2^127 from two
+    or more units away, so every x distance and its t-max saturate to the
+    largest FP24 value. Along -x the negative steps pull the planes back
+    below saturation."""
+    x = float(lo[0]) - rng.uniform(2.5, 6.0)
+    origin = [x] + [rng.uniform(float(box[0][axis]), float(box[1][axis])) for axis in (1, 2)]
+    inverse = [0x7F000000, POSITIVE_INFINITY, NEGATIVE_INFINITY]
+    return Ray(ray_id(rng, line), [bits(v) for v in origin], inverse, rng.choice(SATURATED_TMAX))
+
+
+def edge_ray(rng, line, lo, hi, memory, root):
+    """Ray whose finite t-max equals the distance at which its leaves change,
+    with fraction bit 6 of that t-max set."""
+    while True:
+        ray = aimed_ray(rng, line, lo, hi, 1.5)
+        full = traverse(memory, root, ray).leaves
+        if not full:
+            continue
+        low, high = 0x000001, 0x7F7FFF
+        while low < high:
+            middle = (low + high) // 2
+            if traverse(memory, root, ray, tmax_update=middle << 8).leaves == full:
+                high = middle
+            else:
+                low = middle + 1
+        if low & 0x40 and low > 0x40:
+            ray.tmax = low << 8
+            shorter = traverse(memory, root, ray, tmax_update=(low & ~0x40) << 8).leaves
+            if traverse(memory, root, ray).leaves == full and shorter != full:
+                return ray
+
+
 def case_tmax(folder):
     rng = random.Random(5005)
     boxes = triangle_boxes(rng, 110, 3, 4.0, 0.9)
@@ -630,6 +687,22 @@ def case_tmax(folder):
         ray = aimed_ray(rng, line, lo, hi, 1.5, parallel=0.05, tmax=tmax)
         rays.append(ray)
         updates.append(tmax_update(rng, tmax))
+
+    # Add corner and saturated rays from a seed of their own
+    extra = random.Random(5006)
+    inner = [node for node in bvh.nodes_of(root) if node.origin_bits is not None]
+    for line in range(320, 360):
+        rays.append(corner_ray(extra, line, extra.choice(inner)))
+        updates.append(0)
+    first_saturated = len(rays)
+    for line in range(360, 368):
+        rays.append(saturated_ray(extra, line, lo, hi, extra.choice(boxes)))
+        updates.append(0)
+
+    for line in range(368, 376):
+        rays.append(edge_ray(extra, line, lo, hi, bvh.Memory(image), root.address))
+        updates.append(0)
+
     case = Case("tmax", root.address, image, rays)
     case.run()
     bound = [traverse(case.memory, root.address, ray, tmax_update=update if update else None)
@@ -651,6 +724,13 @@ def case_tmax(folder):
     print("tmax: %d updates, %d rays whose leaves change with the update" % (
         sum(1 for update in updates if update), changed), flush=True)
     require(changed >= len(rays) // 4, "tmax updates change too few rays")
+
+    # A t-max one step short of saturation must lose the saturated rays' leaves
+    for ray, result in zip(rays[first_saturated:first_saturated + 8], case.results[first_saturated:first_saturated + 8]):
+        short = traverse(case.memory, root.address, ray, tmax_update=SHORT_TMAX)
+        require(result.leaves and not short.leaves, "saturated ray 0x%08x does not depend on its t-max" % ray.ray_id)
+    print("tmax: %d corner rays, %d saturated rays, %d rays on a t-max edge" % (
+        first_saturated - 320, 8, len(rays) - first_saturated - 8), flush=True)
 
 
 # misses

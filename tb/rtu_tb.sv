@@ -304,6 +304,10 @@ module rtu_tb;
   logic [1:0] bresp_held = '0;
   bit rresp_pending = 1'b0;
   logic [33:0] rresp_held = '0;
+  bit write_waited = 1'b0;
+  bit read_waited = 1'b0;
+  int last_access = 0;
+  int contended_accesses = 0;
 
   // Clocks: rising clk edges at every period, axi_clk rising with every other one
   initial begin
@@ -992,7 +996,17 @@ module rtu_tb;
       read_open = 1'b0;
       bresp_pending = 1'b0;
       rresp_pending = 1'b0;
+      last_access = 0;
     end else begin
+      // A write and a read that both waited at the choice, one edge ahead of the handshake, are
+      // taken in turn, so the kind accepted must differ from the access before it
+      if ((aw_handshake || ar_handshake) && write_waited && read_waited) begin
+        contended_accesses++;
+        if (last_access == 1 && aw_handshake) fail("a write was taken twice in a row while a read waited");
+        if (last_access == 2 && ar_handshake) fail("a read was taken twice in a row while a write waited");
+      end
+      if (aw_handshake) last_access = 1;
+      if (ar_handshake) last_access = 2;
       if (bresp_pending && (!s_axi_bvalid || s_axi_bresp != bresp_held)) fail("write response changed or withdrawn before s_axi_bready");
       if (rresp_pending && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != rresp_held))
         fail("read data changed or withdrawn before s_axi_rready");
@@ -1017,6 +1031,8 @@ module rtu_tb;
       rresp_pending = s_axi_rvalid && !s_axi_rready;
       rresp_held = {s_axi_rresp, s_axi_rdata};
     end
+    write_waited = s_axi_awvalid && s_axi_wvalid;
+    read_waited = s_axi_arvalid;
     previous_axi_rst_n = axi_rst_n;
   end
 
@@ -1606,6 +1622,24 @@ module rtu_tb;
         if (seen != 0) fail($sformatf("CTRL reads 0x%08h, expected 0", seen));
       end
     join
+    expect_register(ROOT_ADDR, root, "ROOT");
+
+    note("writes and reads offered back to back");
+    contended_accesses = 0;
+    fork
+      for (int index = 1; index <= 6; index++) axi_write(ROOT_ADDR, root ^ (32'(index) << 6));
+      for (int index = 0; index < 6; index++) begin
+        logic [31:0] seen;
+        longint address_edge;
+        longint data_edge;
+        axi_read(ROOT_ADDR, seen, address_edge, data_edge);
+        if (seen != root_model)
+          fail($sformatf("ROOT reads 0x%08h while written in turn, expected 0x%08h", seen, root_model));
+      end
+    join
+    if (contended_accesses < 6) fail($sformatf("only %0d accesses were chosen against a waiting one", contended_accesses));
+    note($sformatf("%0d accesses chosen against a waiting one", contended_accesses));
+    axi_write(ROOT_ADDR, root);
     expect_register(ROOT_ADDR, root, "ROOT");
     axi_write(CTRL_ADDR, 32'hFFFF_FFFF, 4'b0001);
     expect_register(CTRL_ADDR, 32'h1, "CTRL after setting ENABLE");
