@@ -53,3 +53,28 @@ nine survived. The bars passed, but every survivor needs a better test.
 
 The tile's own mutant run (``signoff/rtu_tile.toml``) draws from the tile's
 modules and runs in CI; its survivors are not yet recorded here.
+
+Tile
+----
+
+The tile's first mutant run, tested only through the top's bench, caught 23
+of the 30 mutants over all modules and missed the bar of 26. A bench of the
+tile's own (``tests/unit/tile_bench.sv``, an extra bench of the tile's
+configuration) now drives the tile interface on four cases that the model
+writes (``tests/cases/tile_*``): wide node scales, ray origins next to node
+origins, an integer grid for ties, and a chain deep enough to overflow and
+restart. It raised the count to 25, and laying the grid scene high in the
+address space, so that the upper bits of the stored next addresses toggle,
+caught mutant 22 and brought it to 26.
+
+::
+
+   before:  fail all: 76.667 % (at least 85), 23 of 30 caught
+   after:   PASS  mutants (all and control bars met)
+
+Still surviving in the tile: 9 (a sticky bit of the node setup), 21 and 26
+(a carry group and a trailing-zero count in the far-plane adders), 15 (the
+ancestor clock gate's enable held on, a power-only change that the tool did
+not prove equivalent), 99 (the beat tag counter), 101 and 108 (the request
+reductions for fetches and root tests). They need tests that are not written
+yet.

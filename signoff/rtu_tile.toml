@@ -50,3 +50,16 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# Tile bench on cases that the reference model writes
+[[extra_bench]]
+top = "tile_bench"
+files = ["tests/unit/tile_bench.sv"]
+plusargs = [
+  "+case=tile_scales +seed=1",
+  "+case=tile_near +seed=2 +latency=3 +miss=10 +mismatch=5 +ready=60 +grant=80 +update=7",
+  "+case=tile_grid +seed=3 +latency=8 +miss=25 +mismatch=10 +ready=20 +update=6",
+  "+case=tile_deep +seed=4 +latency=4 +miss=10 +mismatch=10 +ready=50 +update=5",
+  "+case=tile_scales +seed=5 +latency=6 +miss=15 +mismatch=15 +ready=35 +grant=60 +update=3",
+  "+case=tile_deep +seed=6 +latency=9 +ready=100 +update=4",
+]
