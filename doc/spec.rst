@@ -556,8 +556,10 @@ alone. The records in ``runs/`` give the counts of each synthesis.
      - 39,584
      - 1.865
 
-The top's first synthesis gave 21,190 cells against the estimate of 17,000,
-mostly in the crossbar (7,773 cells).
+The top synthesises to 24,592 cells in the flow against its estimate of
+17,000, and placement adds about 5,800 repeaters and buffers. The crossbar
+is the largest unit (7,773 cells in a synthesis of the top alone), followed
+by the fill feeder (2,921) and the node-buffer control (2,699).
 
 The workload case visits 0.135 leaf requests per node test, well below the
 0.5 that the leaf port allows at 2 nodes a cycle. The throughput target of 2

@@ -39,9 +39,9 @@ database and read "not run" until then. Cell counts leave out taps.
    * - ``trial_placement``
      - rtu
      - detailed placement
-     - -108.0
-     - -155.3
+     - -41.2
+     - -89.5
      - not run
      - not run
      - not run
-     - 30,427 cells, die 616.5 x 287.3 um
+     - 30,397 cells, die 616.5 x 287.3 um

@@ -14,23 +14,23 @@ at full size, and nothing is routed or signed off yet.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` and the runs named in the last
-column (records in `runs/`). Timing is at SS after detailed placement, with
-ideal clocks, scan flops, clock gates, 5% derates and 30 ps of setup
-uncertainty.
+The figures come from a clean checkout of commit `d140224`, built by `make ci`
+and `make top-detail-place`, and from the runs named in the last column
+(records in `runs/`). Timing is at SS after detailed placement, with ideal
+clocks, scan flops, clock gates, 5% derates and 30 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | tile WNS TILE_WNS ps, top WNS TOP_WNS ps (TNS TOP_TNS ps) | `runs/trial_placement.rst` |
-| Throughput | 2.0 nodes per cycle | NODES_PER_CYCLE (open) | bench `test=workload` |
-| Tile size | about 25,000 cells | TILE_CELLS cells placed (open) | `runs/sizing.rst` |
-| Top size | about 17,000 cells | TOP_CELLS cells placed (open) | `runs/trial_placement.rst` |
-| Tile utilization | 58% | TILE_UTIL | `runs/trial_placement.rst` |
-| Tile outline | 3:2 | TILE_DIE um | `runs/trial_placement.rst` |
-| Top outline | about 2:1 | TOP_DIE um | `runs/trial_placement.rst` |
+| Core clock | 1.0 GHz | tile +85.1 ps; top -41.2 ps WNS, -89.5 ps TNS (open) | `runs/trial_placement.rst` |
+| Throughput | 2.0 nodes per cycle | 1.865 (open) | bench `test=workload`, `runs/sizing.rst` |
+| Tile size | about 25,000 cells | 39,412 cells placed at 16 rays (open) | `runs/sizing.rst` |
+| Top size | about 17,000 cells | 30,397 cells placed (open) | `runs/trial_placement.rst` |
+| Tile utilization | 58% | 57.3% | `runs/trial_placement.rst` |
+| Tile outline | 3:2 | 131.3 x 88.6 um (1.48:1) | `runs/trial_placement.rst` |
+| Top outline | about 2:1 | 616.5 x 287.3 um (2.15:1) | `runs/trial_placement.rst` |
 | Channels between tiles | at most 12 um | 12 um | `flow/rtu/settings.tcl` |
 | Insertion delay, skew | 595 ps, 100 ps | not built yet | |
-| SLVT share | at most 35% | not measured yet | |
+| SLVT share | at most 35% | tile 7.2%; top not measured yet | `make check-floorplan` |
 | Static IR drop | 3% (1% tile, 2% top) | not measured yet | |
 | Hold at FF | met | not measured yet | |
 
@@ -42,7 +42,8 @@ Closed:
   review (`doc/`).
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - RTL at full size (`rtl/`), with the self-checking testbench passing all
-  twelve runs on the RTL and on the RTL as Yosys reads it.
+  twelve runs on the RTL and on the RTL as Yosys reads it, and the mutant
+  checks of both levels meeting their bars (`runs/mutants.rst`).
 - Synthesis, floorplan, pins, power grid, scan swap and placement of both
   levels (`flow/`, `constraints/`).
 
@@ -50,7 +51,11 @@ Open (each is listed in `signoff/pending` with its figure):
 
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
   and is missed.
-- The tile is far above its cell estimate at every allowed `RAYS_PER_TILE`.
+- The tile is far above its cell estimate at every allowed `RAYS_PER_TILE`,
+  and the top above its estimate too.
+- The top misses 1.0 GHz by 41 ps at placement, on scan connections into the
+  tiles.
+- Eleven surviving mutants still need tests (`runs/mutants.rst`).
 - Clock trees, routing, GDS, hand-off views and every sign-off check that
   needs a routed database.
 
