@@ -11,6 +11,9 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import bvh
 from make_cases import CASES, HEADER
+
+sys.path.insert(0, os.path.join(ROOT, "tests", "unit"))
+from make_tile_cases import SCENES as TILE_SCENES
 from traverse import DONE_WORD, Ray, traverse
 
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -82,7 +85,8 @@ def check_runs(expect, index, count):
 
 def test_every_case_is_listed_and_small():
     names = sorted(os.listdir(CASE_FOLDER))
-    assert names == sorted(CASES), names
+    tile_names = ["tile_" + scene[0] for scene in TILE_SCENES]
+    assert names == sorted(list(CASES) + tile_names), names
     total = sum(os.path.getsize(os.path.join(CASE_FOLDER, name, file))
                 for name in names for file in os.listdir(os.path.join(CASE_FOLDER, name)))
     assert total < 5 * 1024 * 1024
