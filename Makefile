@@ -107,7 +107,7 @@ $(TILE)/1_synth.v: $(TILE)/keys/synth.key
 	$(call orfs_synth,rtu_tile,flow/rtu_tile/config.mk,$(TILE_FILES))
 
 $(TILE)/keys/floorplan.key: $(TILE)/keys/synth.key FORCE
-	$(call stamp,$< flow/rtu_tile/floorplan.tcl flow/common/scan.tcl $(TILE_LAYOUT))
+	$(call stamp,$< flow/rtu_tile/floorplan.tcl flow/common/scan_cells.tcl $(TILE_LAYOUT))
 $(TILE)/2_floorplan.odb: $(TILE)/keys/floorplan.key $(TILE)/1_synth.v
 	$(call openroad_stage,rtu_tile,floorplan,flow/rtu_tile/floorplan.tcl,$(TILE)/1_synth.v,$(TILE_ENV))
 
@@ -122,12 +122,12 @@ $(TILE)/4_grid.odb: $(TILE)/keys/grid.key $(TILE)/3_pins.odb
 	$(call openroad_stage,rtu_tile,grid,flow/rtu_tile/pdn.tcl,$(TILE)/3_pins.odb,$(TILE_ENV))
 
 $(TILE)/keys/scan.key: $(TILE)/keys/grid.key FORCE
-	$(call stamp,$< flow/common/scan_insert.tcl flow/common/scan.tcl $(TILE_LAYOUT))
+	$(call stamp,$< flow/common/scan_insert.tcl flow/common/scan.tcl flow/common/scan_cells.tcl $(TILE_LAYOUT))
 $(TILE)/5_scan.odb: $(TILE)/keys/scan.key $(TILE)/4_grid.odb
 	$(call openroad_stage,rtu_tile,scan,flow/common/scan_insert.tcl,$(TILE)/4_grid.odb,$(TILE_ENV))
 
 $(TILE)/keys/global_place.key: $(TILE)/keys/scan.key FORCE
-	$(call stamp,$< flow/common/global_place.tcl flow/common/scan.tcl $(TILE_LAYOUT))
+	$(call stamp,$< flow/common/global_place.tcl flow/common/scan.tcl flow/common/scan_cells.tcl $(TILE_LAYOUT))
 $(TILE)/6_global_place.odb: $(TILE)/keys/global_place.key $(TILE)/5_scan.odb
 	$(call openroad_stage,rtu_tile,global_place,flow/common/global_place.tcl,$(TILE)/5_scan.odb,$(TILE_ENV))
 
@@ -195,9 +195,9 @@ $(TOP)/keys/synth.key: $(TILE)/keys/abstract.key FORCE | $(TOP_JSON)
 TILE_SOURCE := $(if $(TOP_FILES),$(shell grep -lE '^\s*module\s+rtu_tile\b' $(TOP_FILES)))
 TOP_SYNTH_FILES := $(filter-out $(TILE_SOURCE),$(TOP_FILES)) $(TOP)/rtu_tile_stub.v
 
-$(TOP)/rtu_tile_stub.v: $(TILE)/abstract/rtu_tile_slow.lib flow/common/block_stub.py
+$(TOP)/rtu_tile_stub.v: $(TOP)/keys/synth.key $(TILE)/abstract/rtu_tile_slow.lib
 	@mkdir -p $(@D)
-	$(PYTHON) flow/common/block_stub.py $< rtu_tile $@
+	@$(PYTHON) flow/common/block_stub.py $(TILE)/abstract/rtu_tile_slow.lib rtu_tile $@
 
 $(TOP)/1_synth.v: $(TOP)/keys/synth.key $(TILE_VIEWS) $(TOP)/rtu_tile_stub.v
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -215,8 +215,8 @@ $(eval $(call top_stage,floorplan,2,flow/rtu/floorplan.tcl,synth,$(TOP)/1_synth.
 $(eval $(call top_stage,macro_place,3,flow/rtu/macro_place.tcl,floorplan,$(TOP)/2_floorplan.odb))
 $(eval $(call top_stage,pins,4,flow/rtu/pins.tcl,macro_place,$(TOP)/3_macro_place.odb))
 $(eval $(call top_stage,grid,5,flow/rtu/pdn.tcl,pins,$(TOP)/4_pins.odb))
-$(eval $(call top_stage,scan,6,flow/common/scan_insert.tcl,grid,$(TOP)/5_grid.odb,flow/common/scan.tcl))
-$(eval $(call top_stage,global_place,7,flow/common/global_place.tcl,scan,$(TOP)/6_scan.odb,flow/common/scan.tcl))
+$(eval $(call top_stage,scan,6,flow/common/scan_insert.tcl,grid,$(TOP)/5_grid.odb,flow/common/scan.tcl flow/common/scan_cells.tcl))
+$(eval $(call top_stage,global_place,7,flow/common/global_place.tcl,scan,$(TOP)/6_scan.odb,flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_stage,detail_place,8,flow/common/detail_place.tcl,global_place,$(TOP)/7_global_place.odb))
 
 # ---------------------------------------------------------------------------
@@ -237,10 +237,12 @@ endef
 ci-tile-flow: $(TILE)/6_global_place.odb
 	$(call flow_check,rtu_tile,scripts/check_flow.tcl,$<,$(TILE_ENV))
 
-# Placed tile against the floorplan and scan targets
-.PHONY: check-floorplan
+# Placed levels against the floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-top
 check-floorplan: $(TILE)/7_detail_place.odb
 	$(call flow_check,rtu_tile,scripts/check_floorplan.tcl,$<,$(TILE_ENV))
+check-floorplan-top: $(TOP)/8_detail_place.odb
+	$(call flow_check,rtu,scripts/check_floorplan.tcl,$<,$(TOP_ENV))
 
 # The floorplan check must fail on wrong inputs
 .PHONY: test-flow

@@ -62,8 +62,7 @@ set cells 0
 set slvt 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  if {[$master getType] ne "CORE_WELLTAP"} {
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt

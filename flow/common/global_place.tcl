@@ -8,7 +8,7 @@ open_stage
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 
-# Stitch the chains in order of location, in bands of ten rows
+# Stitch the chains in order of location, in strips ten rows wide
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set lengths [stitch_chains [expr {10 * $row_height}]]
 puts "Stitched [llength $lengths] scan chains of $lengths flops"

@@ -1,27 +1,6 @@
 # Scan swap and stitch
 
-# Scan twin of a flop master, or "" for a cell that has none.
-# ASAP7's SDFH and SDFL have only QN, like DFFHQN and DFFLQN.
-proc scan_twin {master_name} {
-  if {[regexp {^DFF([HL])QN(x[0-9])_ASAP7_75t_(\w+)$} $master_name -> edge size vt]} {
-    return SDF${edge}${size}_ASAP7_75t_$vt
-  }
-  return ""
-}
-
-proc is_scan_flop {inst} {
-  return [regexp {^SDF[HL]x[0-9]_} [[$inst getMaster] getName]]
-}
-
-proc excluded {name} {
-  global scan_exclude
-  foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
+source flow/common/scan_cells.tcl
 
 # Replace one flop by its scan twin under the same name.
 # swapMaster needs equal pin lists, so the cell is created anew.
@@ -97,18 +76,27 @@ proc bus_bits {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-# Order flops along a serpentine of horizontal bands, so that each chain
-# covers one compact region and its links stay short.
+# Position of a flop, pin or port along a serpentine of upright strips
+proc serpentine_key {x y band} {
+  set column [expr {$x / $band}]
+  return [list $column [expr {$column % 2 ? -$y : $y}]]
+}
+
+# Order flops along the serpentine, so that each chain covers one compact
+# region and its links stay short.
 proc serpentine {flops band} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    lappend keyed [concat [serpentine_key $x $y $band] [list [$inst getName] $inst]]
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
   return [lmap entry $sorted {lindex $entry 3}]
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] fx fy
+  return [expr {abs($fx - $x) + abs($fy - $y)}]
 }
 
 # Stitch every scan flop into as many chains as there are scan_in bits.
@@ -131,7 +119,10 @@ proc stitch_chains {band} {
   }
   set order [serpentine $flops $band]
   set count [llength $order]
-  set lengths {}
+
+  # Where each chain must end, and the chains in that order along the serpentine
+  set keyed {}
+  set ends {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [lindex $inputs $chain]
     set head [$port getNet]
@@ -140,13 +131,30 @@ proc stitch_chains {band} {
       $port connect $head
     }
     set onward [$head getITerms]
+    if {[llength $onward]} {
+      lassign [[lindex $onward 0] getAvgXY] found x y
+    } else {
+      lassign [[lindex $outputs $chain] getFirstPinLocation] found x y
+    }
+    dict set ends $chain [list $head $onward $x $y]
+    lappend keyed [concat [serpentine_key $x $y $band] $chain]
+  }
+  set by_end [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  set lengths [lrepeat $chains 0]
+  for {set segment 0} {$segment < $chains} {incr segment} {
+    set chain [lindex $by_end $segment]
+    lassign [dict get $ends $chain] head onward x y
+
+    # Take the segment's flops, turned to end near the chain's end
+    set members [lrange $order [expr {$segment * $count / $chains}] [expr {($segment + 1) * $count / $chains - 1}]]
+    if {[llength $members] && [distance [lindex $members 0] $x $y] < [distance [lindex $members end] $x $y]} {
+      set members [lreverse $members]
+    }
 
     # Link the flops
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
     set previous $head
-    for {set i $first} {$i <= $last} {incr i} {
-      set inst [lindex $order $i]
+    foreach inst $members {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
         $si disconnect
@@ -175,7 +183,7 @@ proc stitch_chains {band} {
       }
       $out connect $previous
     }
-    lappend lengths [expr {$last - $first + 1}]
+    lset lengths $chain [llength $members]
   }
   return $lengths
 }

@@ -1,7 +1,7 @@
 # rtu_tile floorplan
 
 source flow/common/open.tcl
-source flow/common/scan.tcl
+source flow/common/scan_cells.tcl
 open_stage
 
 # Count the cell area as it will be after the scan swap
