@@ -75,6 +75,28 @@ endef
 
 COMMON_TCL := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl
 
+# GDS from the final DEF, with KLayout
+# stream_gds(level, folder, VT list, more GDS files)
+# The technology file names every LEF by absolute path, so that the DEF's
+# vias are found wherever the DEF lies.
+KIT_GDS_TAGS := RVT=R LVT=L SLVT=SL
+define stream_gds
+	@echo "== $(1): GDS"
+	@mkdir -p $(2)/gds
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/gds/klayout.lyt --reference-dir $(abspath $(2)) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(3),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst $(vt)=%,%,$(filter $(vt)=%,$(KIT_GDS_TAGS)))_1x_220121a.lef) \
+	    $(5) > $(BUILD)/$(1)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(6)' klayout -zz -rd design_name=$(1) -rd in_def=$(abspath $(2))/final.def \
+	  -rd in_files="$(foreach vt,$(3),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst $(vt)=%,%,$(filter $(vt)=%,$(KIT_GDS_TAGS)))_220121a.gds) $(4)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(2))/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep -E 'ERROR|empty' $(BUILD)/$(1)/logs/gds.log || true
+	@ls -l $@ | awk '{print "gds: " $$5 " bytes"}'
+endef
+
+
 # ---------------------------------------------------------------------------
 # Tile
 
@@ -148,6 +170,51 @@ $(TILE)/abstract/rtu_tile_%.lib: $(TILE)/keys/abstract.key $(TILE)/7_detail_plac
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu_tile,abstract_$*,flow/common/abstract.tcl,$(TILE)/7_detail_place.odb,$(TILE_ENV) FLOW_VIEW=$*)
 
+# Tile clock tree, routing and final database
+$(TILE)/keys/cts.key: $(TILE)/keys/detail_place.key FORCE
+	$(call stamp,$< flow/common/cts.tcl flow/rtu_tile/route_settings.tcl $(TILE_LAYOUT))
+$(TILE)/8_cts.odb: $(TILE)/keys/cts.key $(TILE)/7_detail_place.odb
+	$(call openroad_stage,rtu_tile,cts,flow/common/cts.tcl,$(TILE)/7_detail_place.odb,$(TILE_ENV))
+
+$(TILE)/keys/global_route.key: $(TILE)/keys/cts.key FORCE
+	$(call stamp,$< flow/common/global_route.tcl flow/rtu_tile/route_settings.tcl $(TILE_LAYOUT))
+$(TILE)/9_global_route.odb: $(TILE)/keys/global_route.key $(TILE)/8_cts.odb
+	$(call openroad_stage,rtu_tile,global_route,flow/common/global_route.tcl,$(TILE)/8_cts.odb,$(TILE_ENV))
+
+$(TILE)/keys/detail_route.key: $(TILE)/keys/global_route.key FORCE
+	$(call stamp,$< flow/common/detail_route.tcl flow/rtu_tile/route_settings.tcl $(TILE_LAYOUT))
+$(TILE)/10_detail_route.odb: $(TILE)/keys/detail_route.key $(TILE)/9_global_route.odb
+	$(call openroad_stage,rtu_tile,detail_route,flow/common/detail_route.tcl,$(TILE)/9_global_route.odb,$(TILE_ENV))
+
+$(TILE)/keys/final.key: $(TILE)/keys/detail_route.key FORCE
+	$(call stamp,$< flow/common/final.tcl $(TILE_LAYOUT))
+$(TILE)/final.odb: $(TILE)/keys/final.key $(TILE)/10_detail_route.odb
+	$(call openroad_stage,rtu_tile,final,flow/common/final.tcl,$(TILE)/10_detail_route.odb,$(TILE_ENV))
+
+$(TILE)/final.gds: $(TILE)/keys/final.key $(TILE)/final.odb
+	$(call stream_gds,rtu_tile,$(TILE),$(TILE_VT),)
+
+# Tile views for the top, from the routed tile
+# Each Liberty corner is written in a session of its own.
+TILE_ROUTED_VIEWS := $(TILE)/views/rtu_tile.lef $(TILE)/views/rtu_tile_slow.lib \
+  $(TILE)/views/rtu_tile_typical.lib $(TILE)/views/rtu_tile_fast.lib
+$(TILE)/keys/views.key: $(TILE)/keys/final.key FORCE
+	$(call stamp,$< flow/common/abstract.tcl $(TILE_LAYOUT))
+$(TILE)/views/rtu_tile.lef: $(TILE)/keys/views.key $(TILE)/final.odb
+	@mkdir -p $(@D)
+	$(call openroad_stage,rtu_tile,views_lef,flow/common/abstract.tcl,$(TILE)/final.odb,$(TILE_ENV) FLOW_VIEW=lef)
+$(TILE)/views/rtu_tile_%.lib: $(TILE)/keys/views.key $(TILE)/final.odb
+	@mkdir -p $(@D)
+	$(call openroad_stage,rtu_tile,views_$*,flow/common/abstract.tcl,$(TILE)/final.odb,$(TILE_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TILE)/final.spef)
+
+.PHONY: tile-cts tile-global-route tile-detail-route tile-final tile-gds tile-views
+tile-cts: $(TILE)/8_cts.odb
+tile-global-route: $(TILE)/9_global_route.odb
+tile-detail-route: $(TILE)/10_detail_route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+tile-views: $(TILE_ROUTED_VIEWS)
+
 # ---------------------------------------------------------------------------
 # Top
 
@@ -165,7 +232,7 @@ TOP_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_slow.lib" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_fast.lib"
 # Every top script counts for every top stage, as they source one another.
-TOP_LAYOUT := $(wildcard flow/rtu/*.tcl) constraints/rtu.func.sdc $(COMMON_TCL)
+TOP_LAYOUT := $(filter-out flow/rtu/route_settings.tcl,$(wildcard flow/rtu/*.tcl)) constraints/rtu.func.sdc $(COMMON_TCL)
 
 # The top's layout stages join the build once all their scripts exist.
 TOP_SCRIPTS := $(wildcard flow/rtu/floorplan.tcl flow/rtu/macro_place.tcl flow/rtu/pins.tcl flow/rtu/pdn.tcl)
@@ -219,6 +286,38 @@ $(eval $(call top_stage,scan,6,flow/common/scan_insert.tcl,grid,$(TOP)/5_grid.od
 $(eval $(call top_stage,global_place,7,flow/common/global_place.tcl,scan,$(TOP)/6_scan.odb,flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_stage,detail_place,8,flow/common/detail_place.tcl,global_place,$(TOP)/7_global_place.odb))
 
+# Top clock tree, routing and final database
+# From the clock tree on, the top reads the routed tile's views, whose clock
+# latency the tree balances against.
+TOP_ROUTED_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
+  FLOW_SETTINGS=flow/rtu/settings.tcl FLOW_SDC=constraints/rtu.func.sdc \
+  FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/views/rtu_tile.lef" \
+  FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
+  FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
+
+# top_routed_stage(name, file, script, previous name, previous output)
+define top_routed_stage
+$(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key $(TILE)/keys/views.key FORCE
+	$$(call stamp,$$< $(TILE)/keys/views.key $(3) flow/rtu/route_settings.tcl $(TOP_LAYOUT))
+$(TOP)/$(2): $(TOP)/keys/$(1).key $(5) $(TILE_ROUTED_VIEWS)
+	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ROUTED_ENV))
+endef
+
+$(eval $(call top_routed_stage,cts,9_cts.odb,flow/common/cts.tcl,detail_place,$(TOP)/8_detail_place.odb))
+$(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/common/global_route.tcl,cts,$(TOP)/9_cts.odb))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,global_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_route,$(TOP)/11_detail_route.odb))
+
+$(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
+	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
+
+.PHONY: top-cts top-global-route top-detail-route top-final top-gds
+top-cts: $(TOP)/9_cts.odb
+top-global-route: $(TOP)/10_global_route.odb
+top-detail-route: $(TOP)/11_detail_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
 # ---------------------------------------------------------------------------
 # Checks
 
@@ -249,13 +348,46 @@ check-floorplan-top: $(TOP)/8_detail_place.odb
 test-flow: $(TILE)/7_detail_place.odb
 	tests/flow/test_check_floorplan.sh $<
 
+# Top supply feed points for the drop analysis
+# The committed file must match the grid; power-sources rewrites it.
+.PHONY: power-sources check-power-sources
+power-sources: $(TOP)/5_grid.odb
+	@FLOW_INPUT=$< FLOW_OUTPUT=signoff/rtu.sources.toml openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl
+check-power-sources: $(TOP)/5_grid.odb
+	@mkdir -p $(BUILD)/flow
+	@FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/flow/rtu.sources.toml openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl
+	@diff -q signoff/rtu.sources.toml $(BUILD)/flow/rtu.sources.toml > /dev/null \
+	  || { echo "FAIL: signoff/rtu.sources.toml does not match the grid; run make power-sources"; exit 1; }
+	@echo "PASS: feed points match the grid"
+
+# Tile scan inputs reach only scan paths (the top's false path on them)
+.PHONY: check-scan-paths test-scan-paths
+check-scan-paths: $(TILE)/final.odb
+	@FLOW_INPUT=$< openroad -no_init -no_splash -threads 1 -exit scripts/check_scan_paths.tcl
+test-scan-paths: $(TILE)/7_detail_place.odb
+	tests/flow/test_check_scan_paths.sh $<
+
 # Constraints and taps before routing, judged by sign-off
 .PHONY: ci-early early-tile early-top
 ci-early: early-tile early-top
 early-tile: $(TILE)/7_detail_place.odb
 	signoff run signoff/rtu_tile.toml -j $(NUM_CORES) --early $< --out $(BUILD)/signoff/rtu_tile.early
 early-top: $(TOP)/1_synth.v
-	signoff run signoff/rtu.toml -j $(NUM_CORES) --early $< --out $(BUILD)/signoff/rtu.early
+	signoff run signoff/rtu.toml -j $(NUM_CORES) -D tile_views=abstract --early $< --out $(BUILD)/signoff/rtu.early
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# Every level is rebuilt to GDS, judged whole by the signoff command, and
+# then held to the targets that the command does not measure.
+
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top
+
+signoff-tile: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/1_synth.v $(TILE_ROUTED_VIEWS)
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtu_tile
+
+signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/1_synth.v signoff-tile check-power-sources
+	signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtu
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -263,7 +395,7 @@ early-top: $(TOP)/1_synth.v
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-signoff test-model
-ci: ci-signoff test-model ci-tile-flow check-floorplan test-flow ci-early
+ci: ci-signoff test-model ci-tile-flow check-floorplan test-flow test-scan-paths ci-early
 
 # Lock, design, bench and mutants of both levels
 ci-signoff:

@@ -65,6 +65,15 @@ set_input_delay {*}$core -min 0 [inputs scan_*]
 set_output_delay {*}$core -max 400 [outputs scan_*]
 set_output_delay {*}$core -min 0 [outputs scan_*]
 
+# Tile scan inputs
+# A tile's scan_in reaches nothing but the SI pins of its scan flops, which
+# are selected only while scan_en is 1, and this mode holds scan_en at 0.
+# The tile's timing model keeps the SI setup and hold arcs without that
+# condition, so the paths are cut here. The check-scan-paths target proves
+# the fan-out on the tile's final netlist, and shift mode times them.
+set tiles [get_cells -filter "ref_name == rtu_tile" *]
+set_false_path -to [get_pins -of_objects $tiles -filter "direction == input && name =~ scan_in*"]
+
 # Resets
 # rst_n and axi_rst_n are asynchronous, and in this mode reach only the
 # first stage of their synchronisers. Bound that wire to one core period

@@ -1,6 +1,11 @@
-include = "signoff/rtu.limits.toml"
+include = ["signoff/rtu.limits.toml", "signoff/rtu.sources.toml"]
 design = "designs/rtu.json"
 related_clocks = [["clk", "axi_clk"]]
+
+# The routed tile's views; the early check before routing reads the
+# placement-stage abstract (-D tile_views=abstract).
+[vars]
+tile_views = "views"
 
 [files]
 synth = "build/rtu/1_synth.v"
@@ -31,9 +36,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 # Hardened tile
 [[macro]]
 name = "rtu_tile"
-lef = "build/rtu_tile/abstract/rtu_tile.lef"
+lef = "build/rtu_tile/$tile_views/rtu_tile.lef"
 gds = "build/rtu_tile/final.gds"
-lib = { slow = "build/rtu_tile/abstract/rtu_tile_slow.lib", typical = "build/rtu_tile/abstract/rtu_tile_typical.lib", fast = "build/rtu_tile/abstract/rtu_tile_fast.lib" }
+lib = { slow = "build/rtu_tile/$tile_views/rtu_tile_slow.lib", typical = "build/rtu_tile/$tile_views/rtu_tile_typical.lib", fast = "build/rtu_tile/$tile_views/rtu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -32,8 +32,13 @@ if {$view eq "lef"} {
 } else {
   # The constraints leave the clock port undriven for a timing model
   set ::timing_model 1
-  open_stage $view
-  estimate_parasitics -placement
+  if {[info exists ::env(FLOW_SPEF)]} {
+    open_stage $view 1
+    read_spef $::env(FLOW_SPEF)
+  } else {
+    open_stage $view
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name $::env(FLOW_TOP)_$view -cell_name $::env(FLOW_TOP) $output
 
   # Finish the model

@@ -4,7 +4,9 @@ source flow/common/kit.tcl
 source flow/common/report.tcl
 source $::env(FLOW_SETTINGS)
 
-proc open_stage {{corners {slow fast}}} {
+# After the clock tree, the constraints are read with the tree built, so
+# that port budgets count from the mean clock arrival at the registers.
+proc open_stage {{corners {slow fast}} {built 0}} {
   global platform
 
   # Silence the kit's known Liberty warnings
@@ -23,6 +25,9 @@ proc open_stage {{corners {slow fast}}} {
   } else {
     read_db $input
     read_kit_libs $corners
+  }
+  if {$built} {
+    set ::clock_tree_built 1
   }
   read_sdc $::env(FLOW_SDC)
 

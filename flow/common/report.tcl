@@ -26,8 +26,11 @@ proc std_cell_area {} {
 }
 
 # Write reports/STAGE.rpt and a few summary lines for the build log.
-# Timing is at the slow corner; before placement it has no wires.
-proc report_stage {{paths 3}} {
+# Setup is at the slow corner and hold at the fast one. Parasitics come
+# from placement, global routing or extraction (wires given as
+# "placement", "global" or "detail"); before placement there are none.
+proc report_stage {{paths 3} {wires placement}} {
+  global platform
   set stage $::env(FLOW_STAGE)
   set rpt $::env(FLOW_REPORTS)/$stage.rpt
   set placed 0
@@ -38,7 +41,11 @@ proc report_stage {{paths 3}} {
     }
   }
   if {$placed} {
-    estimate_parasitics -placement
+    switch $wires {
+      placement {estimate_parasitics -placement}
+      global {estimate_parasitics -global_routing}
+      detail {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}
+    }
   }
 
   set die [[block] getDieArea]
@@ -48,11 +55,14 @@ proc report_stage {{paths 3}} {
   lassign [std_cell_count] cells flops
   set wns [worst_slack -max -corner slow]
   set tns [total_negative_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set hold_tns [total_negative_slack -min -corner fast]
 
   # Summary
   set lines [list \
     [format "%s: die %.3f x %.3f um, %d cells (%d sequential)" $stage $width $height $cells $flops] \
-    [format "%s: WNS %.1f ps, TNS %.1f ps at SS%s" $stage $wns $tns [expr {$placed ? "" : ", no wires"}]]]
+    [format "%s: WNS %.1f ps, TNS %.1f ps at SS%s" $stage $wns $tns [expr {$placed ? "" : ", no wires"}]] \
+    [format "%s: hold WNS %.1f ps, TNS %.1f ps at FF" $stage $hold $hold_tns]]
   set summary [open $::env(FLOW_REPORTS)/$stage.summary w]
   puts $summary [join $lines \n]
   close $summary
@@ -64,4 +74,60 @@ proc report_stage {{paths 3}} {
   tee -file $rpt -append {report_design_area}
   tee -file $rpt -append {report_tns -digits 1}
   tee -file $rpt -append "report_checks -path_delay max -corner slow -group_path_count $paths -fields {slew cap fanout} -digits 1"
+  tee -file $rpt -append "report_checks -path_delay min -corner fast -group_path_count $paths -fields {slew cap fanout} -digits 1"
+}
+
+# Nets of a clock tree that reach register clock pins, below a given net
+proc leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        if {[lsearch -exact $leaves $current] < 0} {
+          lappend leaves $current
+        }
+      } elseif {[regexp {^(BUF|INV|CLKBUF|HB)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "leaf net [$net getName] has no driver"
+}
+
+# Clock latency and skew at the registers, appended to the stage report
+proc report_clock_tree {} {
+  set rpt $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).rpt
+  tee -file $rpt -append {report_clock_skew -setup -corner slow -digits 1}
+  tee -file $rpt -append {report_clock_skew -hold -corner fast -digits 1}
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set slow [mean_clock_arrival $name slow]
+    set fast [mean_clock_arrival $name fast]
+    lappend lines [format "%s: %s mean register clock arrival %.1f ps at SS, %.1f ps at FF" \
+      $::env(FLOW_STAGE) $name $slow $fast]
+  }
+  set summary [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).summary a]
+  puts $summary [join $lines \n]
+  close $summary
 }

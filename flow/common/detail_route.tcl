@@ -1,0 +1,37 @@
+# Detailed routing
+
+source flow/common/open.tcl
+open_stage {slow fast} 1
+source flow/$::env(FLOW_LEVEL)/route_settings.tcl
+
+# Fill ahead of routing
+# Decap cells placed after routing can break spacing to the wires. A
+# filler must match the implant of the cells beside it, so every fill cell
+# is taken in each flavour that the level loads.
+set masters {}
+foreach cell $fill_cells {
+  foreach vt $::env(FLOW_VT) {
+    lappend masters [regsub {_[A-Z]+$} $cell _[dict get $vt_tags $vt]]
+  }
+}
+filler_placement $masters
+check_placement -verbose
+global_connect
+
+# Route
+set bottom [lindex [split $routing_layers -] 0]
+set top [lindex [split $routing_layers -] 1]
+set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc $::env(FLOW_REPORTS)/detail_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$arguments
+
+# Check antennas
+# ASAP7's technology LEF has no antenna rules, so this is expected to be
+# clean, and a finding stops the flow.
+if {[check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]} {
+  error "antenna violations after detailed routing"
+}
+
+save_stage
+report_stage 3 detail
+report_clock_tree

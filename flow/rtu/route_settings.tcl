@@ -1,0 +1,22 @@
+# rtu clock tree and routing settings
+
+# Clock tree
+# The SRAMs' clock pins hang on the register tree. The tiles' pins are
+# balanced by the latency that their views give.
+set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set sram_clock_pin clk
+set cts_buffers {BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_options {}
+
+# Repair margins, in ps
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set layer_adjustment 0.25
+set layer_adjustments {}
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
