@@ -327,7 +327,7 @@ define flow_check
 	@FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_INPUT=$(3) $(4) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(2) \
 	  > $(BUILD)/flow/$(1).$(notdir $(basename $(2))).log 2>&1 && status=0 || status=$$?; \
-	  grep -E '^(FAIL|Checking|Constraints|check_setup|Macros|Unconnected|Die|Pin groups|Cells within|Scan flops|[A-Z ]+ CHECK)' \
+	  grep -E '^(FAIL|Checking|Constraints|check_setup|Macros|Unconnected|Die|Pin groups|Cells within|Scan flops|Targets|  |[A-Z ]+ CHECK)' \
 	    $(BUILD)/flow/$(1).$(notdir $(basename $(2))).log; exit $$status
 endef
 
@@ -359,6 +359,59 @@ check-power-sources: $(TOP)/5_grid.odb
 	@diff -q signoff/rtu.sources.toml $(BUILD)/flow/rtu.sources.toml > /dev/null \
 	  || { echo "FAIL: signoff/rtu.sources.toml does not match the grid; run make power-sources"; exit 1; }
 	@echo "PASS: feed points match the grid"
+
+# Flat timing and insertion delay across the hierarchy, one corner a run
+FLAT := $(BUILD)/flat
+FLAT_TOP_VIEWS ?= $(BUILD)/signoff/rtu
+FLAT_TILE_VIEWS ?= $(BUILD)/signoff/rtu_tile
+
+# flat_check(corner, top views, tile views, reports, clocks)
+define flat_check
+	@mkdir -p $(4)
+	@echo "== flat timing at the $(1) corner"
+	@$(TOP_ENV) FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_CLOCKS=$(5) \
+	  FLAT_TOP_VIEWS=$(2) FLAT_TILE_VIEWS=$(3) FLAT_REPORTS=$(4) \
+	  sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_flat_timing.tcl \
+	  > $(4).log 2>&1 && status=0 || status=$$?; \
+	  grep -v '^Warning' $(4).log; exit $$status
+endef
+
+.PHONY: check-flat check-flat-slow check-flat-fast
+check-flat: check-flat-slow check-flat-fast
+check-flat-slow:
+	$(call flat_check,slow,$(FLAT_TOP_VIEWS),$(FLAT_TILE_VIEWS),$(FLAT)/slow,propagated)
+check-flat-fast:
+	$(call flat_check,fast,$(FLAT_TOP_VIEWS),$(FLAT_TILE_VIEWS),$(FLAT)/fast,propagated)
+
+# Routed levels against the floorplan targets, and the drop of each level
+.PHONY: check-final check-ir-split
+check-final: $(TILE)/final.odb $(TOP)/final.odb
+	$(call flow_check,rtu_tile,scripts/check_floorplan.tcl,$(TILE)/final.odb,$(TILE_ENV))
+	$(call flow_check,rtu,scripts/check_floorplan.tcl,$(TOP)/final.odb,$(TOP_ENV))
+check-ir-split:
+	$(PYTHON) scripts/check_ir_split.py $(BUILD)/signoff/rtu_tile/report.json $(BUILD)/signoff/rtu/report.json
+
+# Flat timing of the placed levels, with estimated wires and ideal clocks
+.PHONY: flat-placed flat-placed-slow flat-placed-fast
+flat-placed: flat-placed-slow flat-placed-fast
+$(FLAT)/placed/rtu_tile/layout/final.v: $(TILE)/7_detail_place.odb
+	$(call openroad_stage,rtu_tile,placed_views,scripts/placed_views.tcl,$<,$(TILE_ENV))
+$(FLAT)/placed/rtu/layout/final.v: $(TOP)/8_detail_place.odb
+	$(call openroad_stage,rtu,placed_views,scripts/placed_views.tcl,$<,$(TOP_ENV))
+FLAT_PLACED := $(FLAT)/placed/rtu_tile/layout/final.v $(FLAT)/placed/rtu/layout/final.v
+flat-placed-slow: $(FLAT_PLACED)
+	$(call flat_check,slow,$(FLAT)/placed/rtu,$(FLAT)/placed/rtu_tile,$(FLAT)/placed/slow,ideal)
+flat-placed-fast: $(FLAT_PLACED)
+	$(call flat_check,fast,$(FLAT)/placed/rtu,$(FLAT)/placed/rtu_tile,$(FLAT)/placed/fast,ideal)
+
+# The project's checks on wrong inputs
+.PHONY: test-flow-top test-flat test-ir-split
+test-flow-top: $(TILE)/7_detail_place.odb $(TOP)/8_detail_place.odb
+	tests/flow/test_check_floorplan.sh $^
+test-flat:
+	$(TOP_ENV) FLOW_HOME=$(FLOW_HOME) tests/flow/test_check_flat_timing.sh $(FLAT_TOP_VIEWS) $(FLAT_TILE_VIEWS)
+test-ir-split:
+	$(PYTHON) tests/flow/test_check_ir_split.py
 
 # Tile scan inputs reach only scan paths (the top's false path on them)
 .PHONY: check-scan-paths test-scan-paths
@@ -395,7 +448,7 @@ signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/1_synth.v signoff-tile che
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-signoff test-model
-ci: ci-signoff test-model ci-tile-flow check-floorplan test-flow test-scan-paths ci-early
+ci: ci-signoff test-model ci-tile-flow check-floorplan test-flow test-scan-paths test-ir-split ci-early
 
 # Lock, design, bench and mutants of both levels
 ci-signoff:

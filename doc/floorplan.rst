@@ -545,3 +545,178 @@ Tiles use M1 and M2 rails with M5 straps. The top adds M5 straps over the
 macros, joined to the SRAMs' M4 rails, and an M6 and M7 mesh that reaches
 the tiles' M5 pins from M6. The top is fed at its M7 straps, and the chip's
 grid above M7 is outside this budget.
+
+Checking the targets
+--------------------
+
+Sign-off judges each level on its own, so the targets above that span both
+levels, or that sign-off does not measure, are checked by the project's own
+scripts. Each script prints its progress and a table of every measured
+value against its limit, and ends with a line that says whether the check
+passed. It fails, with a nonzero exit status, on a missed target and on an
+input that is missing or that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Checks
+   * - ``scripts/check_floorplan.tcl``
+     - a placed or routed database of either level
+     - utilization, aspect ratios, SLVT share, channels, pin sides, scan
+   * - ``scripts/check_flat_timing.tcl``
+     - both levels' netlists and parasitics, one corner a run
+     - insertion delay and skew across the hierarchy, flat timing
+   * - ``scripts/check_ir_split.py``
+     - both levels' sign-off ``report.json``
+     - each level's static drop against its share
+   * - ``scripts/placed_views.tcl``
+     - a placed database
+     - nothing: writes its netlist and estimated parasitics
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The tile's core is sized at 58% of the cell area after scan. Rounding the
+die up to whole steps of 0.432 um and 2.16 um then lowers the figure, by up
+to 1.6 points at the present size, and repair before and during placement
+can remove buffers. The check therefore accepts a utilization from 58%
+times the rounding, less one point, up to 70%. The ceiling allows the
+clock tree and repair to add about a fifth of the cell area. Cells without
+a signal pin (taps, fill, decaps) count neither in the utilization nor in
+the SLVT share.
+
+The top's 2:1 ratio was derived from the estimated tile, and the spine
+keeps its 100 um as the tile grows, so the ratio follows the tile outline.
+It is held to 2.0 within 0.2, which still fails any arrangement other than
+two rows of four tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - SLVT cells, each level
+     - at most 35% of the cells
+   * - Tile utilization
+     - 58% times the outline rounding, less 1 point, to 70%
+   * - Top die aspect ratio
+     - 2.0 within 0.2
+   * - Channel between neighbouring tiles of a row
+     - at most 12 um
+   * - Top pins on the west edge, M6
+     - 400: ``ray_in_*``, ``axi_clk``, ``axi_rst_n``, ``s_axi_*``, ``scan_*``
+   * - Top pins on the north edge, M7
+     - 182: ``node_req_*``, ``node_rsp_*``, ``clk``, ``rst_n``
+   * - Top pins on the east edge, M6
+     - 149: ``leaf_*``, ``done_*``, ``tmax_*``
+   * - ``clk`` pin
+     - on the north edge, between the second and third tile of the north row
+
+The pin check holds each port to its edge and layer and counts the pins of
+each edge. It does not check the order of the groups along an edge.
+
+Clock tree and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat check reads the top's netlist and the tile's netlist, links the
+top, and reads the top's parasitics and one copy of the tile's parasitics
+for each tile instance. It then reads the top's functional constraints with
+the clock tree taken as built, so clocks are propagated. The tile's own
+constraints are not read. Run it once for the slow corner and once for the
+fast corner, each in a session of its own, because OpenSTA mixes the clock
+latencies of corners that are loaded together. Note that the port budgets
+of the top then count from the mean arrival over the tiles' registers too.
+
+Every driven net that has a load must be annotated with parasitics, or
+the check stops. Nets without a load (unused port bits and SRAM outputs)
+may have none.
+
+The insertion delay of a sink is the midpoint of its early and late clock
+arrival, which is its arrival without the 5% derates. The sinks are the
+clock pins of every flip-flop, latch, clock gate and SRAM that ``clk``
+reaches, tiles included. A register that no clock reaches fails the check,
+and the sinks of ``axi_clk`` are counted but not judged. At the slow corner
+the latest sink must arrive within 595 ps, and the latest and earliest
+sinks within 100 ps of each other (Clock tree, above). The check prints the
+count, earliest, mean and latest arrival of the top and of each tile, and
+the latest and earliest sinks, and writes every sink to
+``clock_sinks.tsv``.
+
+For each tile it reports the worst path of the corner (setup at the slow
+corner, hold at the fast one) in these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+   * - Crossbar in
+     - through the tile's ``xbar_*`` and ``grant_*`` pins
+   * - Crossbar out
+     - through the tile's ``req_*`` pins, into the matcher
+   * - Pop request
+     - into the data pins of the registers behind ``stk_en``, ``stk_we``,
+       ``stk_addr`` and ``stk_wdata`` (cycle 0 of the pop round trip)
+   * - Pop to bank
+     - through those pins to the stack bank (cycle 1)
+   * - Pop from bank
+     - through ``stk_rdata`` into the read-data register (cycle 2)
+   * - Pop read data
+     - from the read-data register to the data pins that it reaches, the
+       next decision (cycle 3)
+
+Scan inputs are left out of the pop groups, since the functional mode holds
+``scan_en`` at 0. The setup WNS at the slow corner and the hold WNS at the
+fast corner must not be negative, and TNS is reported beside them. The
+worst path of every group, and the worst path of the whole corner, are
+written in full to ``paths.rpt``.
+
+The views are the ones that sign-off writes for each level (the
+netlist ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``).
+Before routing you can write views of the same layout from a placed
+database with ``scripts/placed_views.tcl``. Its parasitics are placement
+estimates, which the check notes. Before the clock tree is built, set
+``FLAT_CLOCKS=ideal`` to time the paths with ideal clocks. The check then
+measures no insertion delay and always fails, but its path tables hold.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The IR check reads the ``ir_drop_pct`` and ``ir_drop_mv`` figures of both
+levels from the ``report.json`` of a whole sign-off run, and holds each
+level to its share in Supply and IR drop (tile 1.0%, top 2.0%). It fails
+when a report is missing, is not of one of the two levels, or has no ir
+figures because the check did not run or could not finish.
+
+Running the checks
+~~~~~~~~~~~~~~~~~~
+
+Run the checks after ``signoff run`` of both levels has written
+``build/signoff/rtu_tile`` and ``build/signoff/rtu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make check-final``
+     - floorplan check of ``final.odb`` of both levels
+   * - ``make -k check-flat``
+     - flat check at the slow corner, then the fast one, into
+       ``build/flat/slow`` and ``build/flat/fast`` (``-k`` runs the fast
+       corner even when the slow one fails)
+   * - ``make check-ir-split``
+     - IR-drop split of both levels
+   * - ``make -k flat-placed``
+     - placement-stage views of both placed levels, and the flat check on
+       them with ideal clocks, into ``build/flat/placed``
+   * - ``make test-flow-top``, ``make test-flat``, ``make test-ir-split``
+     - each check on deliberately wrong inputs
+
+A flat run took six to nine minutes a corner on the placed views, on 4
+threads. The tests of the flat check stop each case before timing starts,
+so they take about two minutes. They read the sign-off views unless you
+name others, for example ``make test-flat FLAT_TOP_VIEWS=build/flat/placed/rtu
+FLAT_TILE_VIEWS=build/flat/placed/rtu_tile``.

@@ -9,16 +9,41 @@ proc fail {message} {
   incr failures
 }
 
+# Keep a row of the targets table, and fail the ones that miss
+set rows {}
+proc measured {name value limit ok} {
+  global rows
+  lappend rows [list $name $value $limit [expr {$ok ? "pass" : "fail"}]]
+  if {!$ok} {
+    fail "$name is $value, limit $limit"
+  }
+}
+
 # Targets of each level
+# The tile's core is sized at 58% of the cell area after scan, and its die
+# is then rounded up to whole outline steps, which lowers the figure by up
+# to 1.6 points. Repair may remove buffers before and during placement, so
+# one more point is allowed below that. Repair and the clock tree add up to
+# about a fifth of the cell area, hence the ceiling of 70%.
+# The top's 2:1 comes from the estimated tile. The spine keeps its height
+# as the tile grows, so the ratio follows the tile outline and is held to
+# a tenth either way.
 set targets {
   rtu_tile {
-    utilization 0.58 placed_utilization {0.56 0.70} aspect_ratio 1.5
-    pin_layer M5 pin_edge bottom top_layer M5 scan_chains 4
+    utilization 0.58 outline_steps {0.432 2.16} repair_allowance 0.01
+    utilization_ceiling 0.70
+    aspect_ratio 1.5 pin_layer M5 pin_edge bottom top_layer M5 scan_chains 4
     scan_exclude {} slvt_share 0.35
   }
   rtu {
     top_layer M7 scan_chains 16 scan_exclude {*reset_sync.stage1_n*}
-    slvt_share 0.35 keep_out 2.0
+    slvt_share 0.35 keep_out 2.0 die_ratio {2.0 0.2} channel 12.0
+    pin_sides {
+      left {M6 400 {ray_in_* axi_clk axi_rst_n s_axi_* scan_*}}
+      top {M7 182 {node_req_* node_rsp_* clk rst_n}}
+      right {M6 149 {leaf_* done_* tmax_*}}
+    }
+    clock_pin clk
   }
 }
 set level $::env(FLOW_LEVEL)
@@ -57,12 +82,23 @@ if {[lsort $scan_exclude] ne [lsort [dict get $target scan_exclude]]} {
 }
 
 # Outline and utilization
+# Taps, fill and decaps have no signal pin and count neither as cells nor
+# in the utilization, which is sized from the netlist alone.
+proc physical {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}
 set cell_area 0
 set cells 0
 set slvt 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+  if {[physical $master]} continue
+  if {![$master isBlock]} {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt
@@ -75,19 +111,28 @@ puts [format "Die %.3f x %.3f um, core utilization %.1f%%, SLVT %.1f%% of %d cel
   [um [$die dx]] [um [$die dy]] [expr {100 * $utilization}] [expr {100.0 * $slvt / $cells}] $cells]
 if {[dict exists $target aspect_ratio]} {
   set ratio [expr {double([$core dx]) / [$core dy]}]
-  if {abs($ratio - [dict get $target aspect_ratio]) > 0.03} {
-    fail [format "core aspect ratio %.3f is not %s" $ratio [dict get $target aspect_ratio]]
-  }
+  set wanted [dict get $target aspect_ratio]
+  measured "core aspect ratio" [format %.3f $ratio] "$wanted within 0.03" [expr {abs($ratio - $wanted) <= 0.03}]
 }
-if {[dict exists $target placed_utilization]} {
-  lassign [dict get $target placed_utilization] low high
-  if {$utilization < $low || $utilization > $high} {
-    fail [format "placed utilization %.1f%% lies outside %.0f%% to %.0f%%" \
-      [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
-  }
+if {[dict exists $target outline_steps]} {
+  lassign [dict get $target outline_steps] width_step height_step
+  set width [um [$core dx]]
+  set height [um [$core dy]]
+  set rounding [expr {($width - $width_step) * ($height - $height_step) / ($width * $height)}]
+  set floor [expr {[dict get $target utilization] * $rounding - [dict get $target repair_allowance]}]
+  set ceiling [dict get $target utilization_ceiling]
+  measured "core utilization" [format %.1f%% [expr {100 * $utilization}]] \
+    [format "%.1f%% to %.1f%%" [expr {100 * $floor}] [expr {100 * $ceiling}]] \
+    [expr {$utilization >= $floor && $utilization <= $ceiling}]
 }
-if {$slvt > [dict get $target slvt_share] * $cells} {
-  fail [format "SLVT cells are %.1f%% of all" [expr {100.0 * $slvt / $cells}]]
+measured "SLVT share" [format %.1f%% [expr {100.0 * $slvt / $cells}]] \
+  [format "at most %.0f%%" [expr {100 * [dict get $target slvt_share]}]] \
+  [expr {$slvt <= [dict get $target slvt_share] * $cells}]
+if {[dict exists $target die_ratio]} {
+  lassign [dict get $target die_ratio] wanted tolerance
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  measured "die aspect ratio" [format %.3f $ratio] "$wanted within $tolerance" \
+    [expr {abs($ratio - $wanted) <= $tolerance}]
 }
 
 # Pins: layer, edge and interface order
@@ -173,6 +218,40 @@ foreach inst $macros {
     fail "tile [$inst getName] is [$inst getOrient], not $want"
   }
 }
+
+# Channels between neighbouring tiles of a row
+set rows_of_tiles {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "rtu_tile"} continue
+  set box [$inst getBBox]
+  dict lappend rows_of_tiles [expr {([$box yMin] + [$box yMax]) / 2 > $middle ? "north" : "south"}] \
+    [list [$box xMin] [$box xMax] [$inst getName]]
+}
+dict for {side row} $rows_of_tiles {
+  dict set rows_of_tiles $side [lsort -integer -index 0 $row]
+}
+if {[dict exists $target channel]} {
+  set widest ""
+  dict for {side row} $rows_of_tiles {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      set gap [um [expr {[lindex $east 0] - [lindex $west 1]}]]
+      if {$widest eq "" || $gap > [lindex $widest 0]} {
+        set widest [list $gap [lindex $west 2] [lindex $east 2]]
+      }
+      if {$gap > [dict get $target channel]} {
+        fail [format "channel of %.3f um between %s and %s" $gap [lindex $west 2] [lindex $east 2]]
+      }
+    }
+  }
+  if {$widest eq ""} {
+    fail "no two tiles share a row"
+  } else {
+    lappend rows [list "widest tile channel" [format "%.3f um" [lindex $widest 0]] \
+      "at most [dict get $target channel] um" \
+      [expr {[lindex $widest 0] <= [dict get $target channel] ? "pass" : "fail"}]]
+  }
+}
+
 if {[dict exists $target keep_out] && [llength $macros]} {
   set halo [expr {round([dict get $target keep_out] * $dbu)}]
   set intruders 0
@@ -192,6 +271,88 @@ if {[dict exists $target keep_out] && [llength $macros]} {
     }
   }
   puts "Cells within macro keep-outs: $intruders"
+  lappend rows [list "cells in macro keep-outs" $intruders 0 [expr {$intruders ? "fail" : "pass"}]]
+}
+
+# Pin sides of the top, and the clock pin above the middle channel
+proc edge_of {box} {
+  global die
+  if {[$box xMin] == [$die xMin]} {
+    return left
+  } elseif {[$box xMax] == [$die xMax]} {
+    return right
+  } elseif {[$box yMax] == [$die yMax]} {
+    return top
+  } elseif {[$box yMin] == [$die yMin]} {
+    return bottom
+  }
+  return inside
+}
+if {[dict exists $target pin_sides]} {
+  set sides [dict get $target pin_sides]
+  set counts [dict map {side entry} $sides {set entry 0}]
+  set misplaced 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    dict for {side entry} $sides {
+      foreach pattern [lindex $entry 2] {
+        if {$want eq "" && [string match $pattern $name]} {
+          set want $side
+        }
+      }
+    }
+    if {$want eq ""} {
+      fail "pin $name belongs to no side"
+      incr misplaced
+      continue
+    }
+    set layer [lindex [dict get $sides $want] 0]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set edge [edge_of $box]
+        set on [[$box getTechLayer] getName]
+        if {$edge ne $want || $on ne $layer} {
+          if {$misplaced < 10} {
+            set where [expr {$edge eq "inside" ? "inside the die" : "on the $edge edge"}]
+            fail "pin $name is $where in $on, not on the $want edge in $layer"
+          }
+          incr misplaced
+        }
+      }
+    }
+    dict incr counts $want
+  }
+  dict for {side entry} $sides {
+    set count [dict get $counts $side]
+    set wanted [lindex $entry 1]
+    lappend rows [list "pins on the $side edge" $count $wanted [expr {$count == $wanted ? "pass" : "fail"}]]
+    if {$count != $wanted} {
+      fail "$count pins on the $side edge, not $wanted"
+    }
+  }
+  lappend rows [list "pins off their edge or layer" $misplaced 0 [expr {$misplaced ? "fail" : "pass"}]]
+}
+if {[dict exists $target clock_pin]} {
+  set clock [dict get $target clock_pin]
+  set north [expr {[dict exists $rows_of_tiles north] ? [dict get $rows_of_tiles north] : {}}]
+  set bterm [[block] findBTerm $clock]
+  if {[llength $north] < 2 || $bterm eq "NULL"} {
+    fail "no $clock pin, or fewer than two tiles in the north row"
+  } else {
+    set half [expr {[llength $north] / 2}]
+    set low [lindex $north [expr {$half - 1}] 1]
+    set high [lindex $north $half 0]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ok [expr {[edge_of $box] eq "top" && $x > $low && $x < $high}]
+    lappend rows [list "$clock pin x on the north edge" [format "%.3f um" [um $x]] \
+      [format "%.3f to %.3f um" [um $low] [um $high]] [expr {$ok ? "pass" : "fail"}]]
+    if {!$ok} {
+      fail "pin $clock is not on the north edge above the middle channel"
+    }
+  }
 }
 
 # Scan: every flop scanned, and chains from scan_in to scan_out
@@ -307,6 +468,14 @@ if {$loose} {
   fail "$loose scan flops are in no chain"
 }
 puts "Scan flops: [dict size $scanned], plain flops: [llength $plain], chains: $lengths"
+lappend rows [list "scan chains" [llength $inputs] [dict get $target scan_chains] \
+  [expr {[llength $inputs] == [dict get $target scan_chains] ? "pass" : "fail"}]]
+
+puts "Targets of $level"
+puts [format "  %-32s %-14s %-22s %s" Target Measured Limit Result]
+foreach row $rows {
+  puts [format "  %-32s %-14s %-22s %s" {*}$row]
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures findings"

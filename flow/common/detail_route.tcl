@@ -19,10 +19,9 @@ check_placement -verbose
 global_connect
 
 # Route
-set bottom [lindex [split $routing_layers -] 0]
-set top [lindex [split $routing_layers -] 1]
-set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(FLOW_REPORTS)/detail_route_drc.rpt -droute_end_iter 64 -verbose 1]
+# The layers come from set_routing_layers, which open_stage calls.
+set arguments [list -output_drc $::env(FLOW_REPORTS)/detail_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
 detailed_route {*}$arguments
 
 # Check antennas

@@ -3,16 +3,18 @@
 set -u -o pipefail
 
 db=${1:-build/rtu_tile/7_detail_place.odb}
+top_db=${2:-}
 out=build/flow/test
 mkdir -p $out
 failed=0
 
+# check(level, database, settings, log)
 check() {
-  FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_LEVEL=rtu_tile FLOW_INPUT=$1 FLOW_SETTINGS=$2 \
-    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $3 2>&1
+  FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_LEVEL=$1 FLOW_INPUT=$2 FLOW_SETTINGS=$3 \
+    openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $4 2>&1
 }
 
-# expect_failure(name, log, message): the check must fail and print the message
+# expect_failure(name, status, message): the check must fail and print the message
 expect_failure() {
   if [ "$2" -eq 0 ]; then
     echo "FAIL $1: the check passed"
@@ -25,8 +27,24 @@ expect_failure() {
   fi
 }
 
+# expect_faults(level, database, settings, fault message ...)
+expect_faults() {
+  local level=$1 good=$2 settings=$3
+  shift 3
+  while [ $# -gt 0 ]; do
+    local fault=$1 message=$2
+    shift 2
+    echo "Checking a layout of $level with fault $fault"
+    FAULT=$fault GOOD_DB=$good BAD_DB=$out/$fault.odb \
+      openroad -no_init -no_splash -threads 1 -exit tests/flow/break_layout.tcl > $out/$fault.break.log 2>&1 \
+      || { echo "FAIL $fault: could not build the faulty layout"; failed=1; continue; }
+    check $level $out/$fault.odb $settings $out/$fault.log
+    expect_failure $fault $? "$message"
+  done
+}
+
 echo "Checking the good layout"
-if check $db flow/rtu_tile/settings.tcl $out/good.log; then
+if check rtu_tile $db flow/rtu_tile/settings.tcl $out/good.log; then
   echo "ok   good layout passes"
 else
   echo "FAIL good layout: $(grep -m3 FAIL: $out/good.log)"
@@ -35,22 +53,26 @@ fi
 
 echo "Checking a settings file with the wrong utilization"
 sed 's/^set core_utilization .*/set core_utilization 0.70/' flow/rtu_tile/settings.tcl > $out/settings.tcl
-check $db $out/settings.tcl $out/utilization.log
+check rtu_tile $db $out/settings.tcl $out/utilization.log
 expect_failure utilization $? "core_utilization is 0.70"
 
-for fault in pin_on_north_edge plain_flop; do
-  echo "Checking a layout with fault $fault"
-  FAULT=$fault GOOD_DB=$db BAD_DB=$out/$fault.odb \
-    openroad -no_init -no_splash -threads 1 -exit tests/flow/break_layout.tcl > $out/$fault.break.log 2>&1 \
-    || { echo "FAIL $fault: could not build the faulty layout"; failed=1; continue; }
-  check $out/$fault.odb flow/rtu_tile/settings.tcl $out/$fault.log
-  status=$?
-  case $fault in
-    pin_on_north_edge) message="pin clk is off the bottom edge" ;;
-    plain_flop) message="is not a scan flop" ;;
-  esac
-  expect_failure $fault $status "$message"
-done
+expect_faults rtu_tile $db flow/rtu_tile/settings.tcl \
+  pin_on_north_edge "pin clk is off the bottom edge" \
+  plain_flop "is not a scan flop" \
+  slvt_cells "SLVT share is" \
+  crowded_core "core utilization is"
+
+# The top has open findings of its own, so each fault must add its message
+if [ -n "$top_db" ]; then
+  echo "Checking the placed top"
+  check rtu $top_db flow/rtu/settings.tcl $out/top.log
+  echo "     top: $(tail -1 $out/top.log)"
+  expect_faults rtu $top_db flow/rtu/settings.tcl \
+    wide_channel "channel of [0-9.]* um between g_tile..2...u_tile and g_tile..3...u_tile" \
+    pin_on_west_edge "pin rst_n is on the left edge" \
+    clock_over_tile "pin clk is not on the north edge above the middle channel" \
+    tall_die "die aspect ratio is 1.717"
+fi
 
 if [ $failed -ne 0 ]; then
   echo "FLOW TEST FAILED"
