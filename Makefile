@@ -448,12 +448,17 @@ signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/1_synth.v signoff-tile che
 SIGNOFF_CORES := 8
 
 .PHONY: ci ci-signoff test-model
-ci: ci-signoff test-model ci-tile-flow check-floorplan test-flow test-scan-paths test-ir-split ci-early
+ci: ci-signoff test-model test-xcheck ci-tile-flow check-floorplan test-flow test-scan-paths test-ir-split ci-early
 
-# Lock, design, bench and mutants of both levels
+# Lock, design, bench, coverage and mutants of both levels
 ci-signoff:
-	signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtu.ci
-	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/rtu_tile.ci
+	signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtu.ci
+	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtu_tile.ci
+
+# Four-state reset check of both levels
+.PHONY: test-xcheck
+test-xcheck:
+	tests/xcheck/run.sh
 
 # Reference model
 test-model:

@@ -314,3 +314,259 @@ directions are the FP32 reciprocals of directions aimed at the scene.
   so a node buffer that kept its lines across the reload would return old
   nodes as hits. ``expect2.hex`` holds the 170 rays on the second image
   (1,271 node tests).
+
+Top-level bench runs
+--------------------
+
+The testbench plays every agent at the top level's ports: the dispatcher
+offers rays, the L1 answers fetches with beat credits, latency and, where a
+run asks for it, interleaved beats, and the triangle unit takes leaf and
+done records, sends t-max updates and checks every ray's records against the
+case. Every run also checks the port rules of the interface specification
+(valid and data held until ready, no port open while a reset acts, the
+credit count, one AXI access at a time, the turn order of waiting register
+accesses) and ends with the register counters compared against its own
+counts. You choose a run with ``+test=NAME`` and, for the random runs,
+``+seed=N``. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Run
+     - Case
+     - What it adds
+   * - ``workload``
+     - ``workload``
+     - A warm-up pass and a measured pass of 1,000 rays with an ideal L1 and
+       triangle unit. Every node is resident in the second pass. Prints
+       ``FIGURE nodes_per_cycle``
+   * - ``order``
+     - ``order``
+     - Every ray once, with mild stalls on all ports
+   * - ``overflow``
+     - ``overflow``
+     - Leaves missed and repeated against the unbounded stack must equal
+       ``info.hex`` words 5 and 6
+   * - ``tmax``
+     - ``tmax``
+     - Updates that race the traversal (leaves checked against the bounds
+       of the specification), then every slot filled with done records
+       held, and an update of +0 in the cycle of a done transfer, which must
+       not reach the slot's next ray
+   * - ``misses``
+     - ``misses``
+     - The first 80 rays with an L1 of short, random latency and interleaved
+       beats. The L1 also holds ``node_req_ready`` low for 3 to 12 cycles
+       now and then, so that a second fetch waits behind the first
+   * - ``backpressure``
+     - ``order``
+     - Two shuffled passes with heavy stalls on every port
+   * - ``core_reset``
+     - ``basic``
+     - A core reset in mid-traffic with beats owed, a ray offered and t-max
+       updates sent, register reads during and right after it, and the 8
+       credits after it. A second core reset follows with ``scan_mode``
+       high, where the port bypasses the synchroniser, so the reset must act
+       and end two edges sooner
+   * - ``axi_reset``
+     - ``basic``
+     - An AXI reset with a read open and rays in flight: ``CTRL`` and ``ROOT``
+       return to 0, intake stays closed and the rays in flight finish
+   * - ``regs``
+     - ``basic``
+     - Reset values, strobes, read-only and unmapped addresses, writes and
+       reads that wait together, counters read while they count, ``ROOT``
+       written while the root copies load (the old load must not set
+       ``ROOT_LOADED``), and ``ROOT`` moved with rays in flight
+   * - ``rebuild``
+     - ``rebuild``
+     - The second image loaded after ``BUSY`` clears, with the root at the
+       same address
+   * - ``random``
+     - ``basic`` (seed 1), ``order`` (seed 2)
+     - Random stimulus on the run's case, then on two cases of the tile
+       bench: ``tile_edges`` and ``tile_near`` for seed 1, ``tile_face`` and
+       ``tile_deep`` for seed 2
+
+The cases of the tile bench hold FP24 ray terms, one node a word and 40-bit
+records. The testbench widens each term to FP32, which the intake converts
+back unchanged, gives a parallel axis an infinite inverse direction, and
+turns each record into a leaf word with slot 0. These cases have no node
+count, so ``NODES`` is not compared for them.
+
+The twelve runs must take less than 40 s together, because the mutant and
+gate-level checks repeat them many times. Check the time of each run when
+you add to one.
+
+Tile bench
+----------
+
+The tile bench (``tests/unit/tile_bench.sv``) drives ``rtu_tile`` alone as
+the top would, and is an extra bench of the tile's sign-off configuration,
+so it counts for the tile's coverage and mutant checks. It shares the top's
+side of the tile interface with the smoke testbench of ``test_tile.py``
+through ``tests/unit/tile_host.svh``, which holds the tile's ports, the stack
+bank, the lane, grants, answers, record taking and releases.
+
+The host grants once a frame, only a kind that the tile requested. It reads
+the requests at the earliest edge after its last grant that the interface
+specification allows, so a request that names a ray already taken leads to
+a grant with no answer. It checks that every grant is answered exactly three
+bench cycles after it is driven and that an answer names a busy ray, the
+granted bank and, for a root test, the root. It serves reads with node
+bursts, one-cycle misses or a burst of another node on the same line, runs
+fills through fetch grants, places each burst's ray terms anywhere in their
+window, and takes records with one cycle of ``out_ready`` followed by two
+idle cycles. Every released ray must come back on ``free_valid`` three bench
+cycles after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Plusarg
+     - Meaning
+   * - ``+case=NAME``
+     - Case folder in ``tests/cases`` (required)
+   * - ``+seed=N``
+     - Seed of the bench's random choices
+   * - ``+latency=N``
+     - Cycles from an answer to its burst (default 5)
+   * - ``+miss=P``, ``+mismatch=P``
+     - Percent of reads answered with a miss, or with another node of the
+       same line
+   * - ``+ready=P``, ``+grant=P``
+     - Percent of the cycles in which a record is taken, and of the frames
+       in which a grant is made
+   * - ``+update=M``
+     - t-max updates, a sum of 1 (start even rays at the largest t-max and
+       lower it a cycle later), 2 (an update in the cycle of a start, which
+       the start cancels) and 4 (raise a running ray's t-max, which the tile
+       ignores)
+   * - ``+spread=1``
+     - Start each ray in the first free slot from a random one, not in the
+       lowest, so that every slot is used
+
+The cases are written by ``tests/unit/make_tile_cases.py`` from the reference
+model, in the same way as the model's own cases. Run it from the project's
+root. It takes a few seconds and stops with an error when ``tile_edges``
+lacks one of its edge cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 10 44
+
+   * - Case
+     - Nodes
+     - Rays
+     - Leaf records
+     - Restarts
+     - Scene
+   * - ``tile_scales``
+     - 77
+     - 150
+     - 230
+     - 0
+     - Clusters at 2^-9, 1 and 2^11, so origins and exponents vary widely
+   * - ``tile_near``
+     - 47
+     - 150
+     - 122
+     - 0
+     - Ray origins a few units in the last place from node origins
+   * - ``tile_grid``
+     - 47
+     - 120
+     - 166
+     - 0
+     - Integer grid for ties, laid out above 0x2A800000
+   * - ``tile_deep``
+     - 12
+     - 64
+     - 710
+     - 46
+     - A chain twelve deep that overflows the ring
+   * - ``tile_edges``
+     - 24
+     - 160
+     - 447
+     - 0
+     - Differences and steps that saturate FP24, tiny nodes seen from 2^23
+       away, and node origins of infinity and NaN
+   * - ``tile_face``
+     - 12
+     - 64
+     - 945
+     - 63
+     - A chain whose children share one near face, so the threshold of
+       every restart ties with the entries met after it
+   * - ``tile_owner``
+     - 34
+     - 64
+     - 1,792
+     - 64
+     - A chain that overflows and, popping, pushes onto an empty stack
+       again, so the bottom owner moves away from the restart ancestor, and a
+       far leaf that only the restart from the root finds
+   * - ``tile_sticky``
+     - 1
+     - 48
+     - 48
+     - 0
+     - Two leaves whose near planes differ only by bits of *d* below the
+       plane adder's window
+
+The extra bench's runs are listed in ``signoff/rtu_tile.toml``.
+
+Coverage and mutants
+--------------------
+
+Both sign-off configurations run the coverage and mutant checks on their
+benches. Coverage must reach 90% of lines and 90% of branches on each level.
+Run them from the project's root, each with an output folder of its own:
+
+::
+
+   signoff run signoff/rtu.toml -j 4 --only coverage --out build/signoff/rtu.cov
+   signoff run signoff/rtu_tile.toml -j 4 --only coverage --out build/signoff/rtu_tile.cov
+   signoff run signoff/rtu.toml -j 4 --only mutants --out build/signoff/rtu.mut
+   signoff run signoff/rtu_tile.toml -j 4 --only mutants --out build/signoff/rtu_tile.mut
+
+``coverage/uncovered.txt`` lists what no run reached. A mutant that survives
+gets a test, or an entry in the run record "Mutant runs" that argues why no
+input at the ports can see it.
+
+Four-state reset check
+----------------------
+
+Verilator is a two-state simulator, so the bench cannot see a register that
+a reset misses. ``tests/xcheck/run.sh`` checks this in Icarus Verilog, four
+states. Every input is driven to a known value, both resets are held for
+their minimum pulses (5 ``clk`` cycles and 3 ``axi_clk`` cycles, applied
+together), and from the edge at which each reset acts until 200 core cycles
+after it ends no control output may be X or Z. At the top these are
+``ray_in_ready``, ``node_req_valid``, ``node_rsp_credit``, ``leaf_valid``,
+``done_valid`` and the AXI ready, valid and response outputs, with the
+fetch address and tag whenever ``node_req_valid`` is high, and ``STATUS``
+must read 0 after the AXI reset. At the tile they are ``free_valid``,
+``req_mask``, ``req_root``, ``req_fetch``, ``req_valid``, ``stk_en``,
+``stk_we`` and ``out_valid``, with their data while they are high.
+
+Icarus Verilog cannot elaborate the RTL itself, because it rejects variable
+indices into multi-dimensional packed arrays. The check therefore simulates
+the RTL as Yosys reads it (``read_slang``, then ``proc`` and a mapping of
+the multiplexers to plain Verilog), with the SRAM models of ``tb/models`` and
+the kit's own model of the clock-gate cell. Its multiplexers pass an X on
+where an ``if`` of the RTL would take one branch, which makes the check
+stricter. Run it from the project's root:
+
+::
+
+   tests/xcheck/run.sh                     # both levels, about 2 minutes
+   tests/xcheck/run.sh --level rtu_tile    # one level
+
+It prints its progress and ends with ``PASS``, or with ``FAIL`` and a
+nonzero exit on an unknown output, a missing tool or file, a compile error
+or a crash. ``--replace rtl/FILE=COPY`` simulates a changed copy of one RTL
+file in its place, which is how you can see the check fail.

@@ -55,6 +55,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[extra_bench]]
 top = "tile_bench"
 files = ["tests/unit/tile_bench.sv"]
+inc = ["tests/unit"]
 plusargs = [
   "+case=tile_scales +seed=1",
   "+case=tile_near +seed=2 +latency=3 +miss=10 +mismatch=5 +ready=60 +grant=80 +update=7",
@@ -62,4 +63,10 @@ plusargs = [
   "+case=tile_deep +seed=4 +latency=4 +miss=10 +mismatch=10 +ready=50 +update=5",
   "+case=tile_scales +seed=5 +latency=6 +miss=15 +mismatch=15 +ready=35 +grant=60 +update=3",
   "+case=tile_deep +seed=6 +latency=9 +ready=100 +update=4",
+  "+case=tile_edges +seed=7 +spread=1",
+  "+case=tile_edges +seed=8 +latency=6 +miss=15 +mismatch=10 +ready=40 +grant=70 +update=3",
+  "+case=tile_face +seed=10 +spread=1 +latency=5 +miss=10 +ready=70 +update=3",
+  "+case=tile_grid +seed=9 +spread=1 +miss=5 +mismatch=5 +ready=80",
+  "+case=tile_owner +seed=12 +spread=1",
+  "+case=tile_sticky +seed=14 +ready=50",
 ]

@@ -17,6 +17,7 @@ module rtu_tb;
   localparam int MAX_WORDS = 1 << 18;
   localparam int IMAGE_WORDS = 1 << 16;
   localparam int HISTORY = 4096;
+  localparam int TILE_NODES = IMAGE_WORDS / 4;
   localparam int STALL_LIMIT = 5000;
   localparam logic [63:0] DONE_WORD = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -25,6 +26,9 @@ module rtu_tb;
   // logic's own register; the register reset passes the synchroniser alone.
   localparam int CORE_RESET_EDGES = 5;
   localparam int AXI_RESET_EDGES = 3;
+
+  // In test mode the core reset bypasses the two synchroniser stages
+  localparam int SCAN_RESET_EDGES = CORE_RESET_EDGES - 2;
 
   // Slack between a register write that closes intake and the last ray accepted
   localparam int CLOSE_MARGIN = 8;
@@ -158,6 +162,10 @@ module rtu_tb;
 
   // Case data
   logic [255:0] rays [MAX_RAYS];
+  logic [511:0] tile_nodes [TILE_NODES];
+  logic [169:0] tile_rays [MAX_RAYS];
+  logic [39:0] tile_records [MAX_WORDS];
+  bit tile_case = 1'b0;
   logic [127:0] image_first [IMAGE_WORDS];
   logic [127:0] image_second [IMAGE_WORDS];
   logic [63:0]  words_first [MAX_WORDS];
@@ -182,6 +190,8 @@ module rtu_tb;
   int leaf_stall_pct = 0;
   int done_stall_pct = 0;
   int req_stall_pct = 0;
+  int req_hold_pct = 0;
+  int req_hold_left = 0;
   int latency_min = 8;
   int latency_max = 8;
   int beat_idle_pct = 0;
@@ -449,8 +459,14 @@ module rtu_tb;
       image_second[word] = '0;
     end
     for (int ray = 0; ray < MAX_RAYS; ray++) tmax_update[ray] = '0;
+    for (int word = 0; word < 8; word++) info[word] = '0;
     if (!file_exists({folder, "info.hex"})) fail($sformatf("case %s has no info.hex in %s", case_name, cases_dir));
     $readmemh({folder, "info.hex"}, info);
+    tile_case = case_name.len() > 5 && case_name.substr(0, 4) == "tile_";
+    if (tile_case) begin
+      load_tile_case(folder);
+      return;
+    end
     ray_count = int'(info[1]);
     if (ray_count < 1 || ray_count > MAX_RAYS)
       fail($sformatf("case %s: %0d rays, the bench takes 1 to %0d", case_name, ray_count, MAX_RAYS));
@@ -490,6 +506,51 @@ module rtu_tb;
     if (have_unbounded) extras = {extras, ", unbounded run"};
     note($sformatf("case %s: %0d rays, root 0x%08h, %0d node tests, %0d leaf requests%s", case_name, ray_count,
                    info[0], info[3], info[4], extras));
+  endtask
+
+  function automatic logic [31:0] fp32_of(input logic [23:0] value);
+    return value[22:15] == 8'd0 ? 32'd0 : {value[23], value[22:15], value[14:0], 8'd0};
+  endfunction
+
+  // Cases of the tile bench hold FP24 ray terms, one node a word and 40-bit records. FP24 values
+  // widen to FP32 exactly and convert back unchanged at intake, and a parallel axis gets an
+  // infinite inverse direction, so the model's records stand for the top as they are.
+  task automatic load_tile_case(input string folder);
+    ray_count = int'(info[1]);
+    if (ray_count < 1 || ray_count > MAX_RAYS || info[2] > MAX_WORDS)
+      fail($sformatf("case %s: %0d rays and %0d records do not fit the bench", case_name, ray_count, info[2]));
+    if (!file_exists({folder, "nodes.hex"}) || !file_exists({folder, "rays.hex"}) || !file_exists({folder, "expect.hex"}) ||
+        !file_exists({folder, "index.hex"}))
+      fail($sformatf("case %s lacks one of nodes.hex, rays.hex, expect.hex and index.hex", case_name));
+    for (int slot = 0; slot < TILE_NODES; slot++) tile_nodes[slot] = '0;
+    $readmemh({folder, "nodes.hex"}, tile_nodes);
+    $readmemh({folder, "rays.hex"}, tile_rays);
+    $readmemh({folder, "expect.hex"}, tile_records);
+    $readmemh({folder, "index.hex"}, index_first);
+
+    // Node words to beats
+    for (int slot = 0; slot < TILE_NODES; slot++)
+      for (int beat = 0; beat < 4; beat++) image_first[4 * slot + beat] = tile_nodes[slot][128 * beat +: 128];
+
+    // Ray terms to ray records
+    for (int ray = 0; ray < ray_count; ray++) begin
+      logic [255:0] record = {fp32_of({1'b0, tile_rays[ray][169:147]}), 192'd0, 16'd0, 16'(ray)};
+      for (int axis = 0; axis < 3; axis++) begin
+        record[32 + 32 * axis +: 32] = fp32_of(tile_rays[ray][24 * axis +: 24]);
+        record[128 + 32 * axis +: 32] = tile_rays[ray][144 + axis] ? 32'h7F80_0000 : fp32_of(tile_rays[ray][72 + 24 * axis +: 24]);
+      end
+      rays[ray] = record;
+    end
+
+    // Records to leaf words with slot 0
+    for (int position = 0; position < int'(info[2]); position++) begin
+      logic [39:0] entry = tile_records[position];
+      words_first[position] = entry[37] ? DONE_WORD : {19'd0, entry[7:0], entry[10:8], entry[36:11], 8'd0};
+    end
+    check_set(SET_FIRST, "expect.hex");
+    info[4] = info[2] - 32'(ray_count);
+    note($sformatf("case %s from the tile bench: %0d rays, root 0x%08h, %0d leaf requests", case_name, ray_count, info[0],
+                   info[4]));
   endtask
 
   // ---------------------------------------------------------------------
@@ -644,7 +705,11 @@ module rtu_tb;
     end else begin
       node_rsp_valid <= 1'b0;
     end
-    node_req_ready <= !chance(req_stall_pct);
+
+    // Hold ready low for a run of cycles now and then, so that a second fetch waits behind the first
+    if (req_hold_left > 0) req_hold_left--;
+    else if (chance(req_hold_pct)) req_hold_left = pick(3, 12);
+    node_req_ready <= req_hold_left == 0 && !chance(req_stall_pct);
   endtask
 
   task automatic check_exact(input int ray, input int slot, input logic [31:0] id, input int set, input string name);
@@ -875,6 +940,7 @@ module rtu_tb;
     last_beat_fetch = -1;
     node_rsp_valid <= 1'b0;
     node_req_ready <= 1'b0;
+    req_hold_left = 0;
     for (int slot = 0; slot < 256; slot++) begin
       got_word[slot].delete();
       got_edge[slot].delete();
@@ -899,17 +965,18 @@ module rtu_tb;
 
   task automatic check_core_ports();
     bit closed = core_acting;
+    int reset_edges = scan_mode ? SCAN_RESET_EDGES : CORE_RESET_EDGES;
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges == CORE_RESET_EDGES) begin
+      if (core_low_edges == reset_edges) begin
         core_acting = 1'b1;
         core_reset_seen = 1'b1;
       end
     end else begin
       core_low_edges = 0;
       core_high_edges++;
-      if (core_high_edges == CORE_RESET_EDGES && core_acting) begin
+      if (core_high_edges == reset_edges && core_acting) begin
         core_acting = 1'b0;
         core_reset_end = edge_index;
         grant_check_edge = edge_index + GRANT_CYCLES;
@@ -1244,7 +1311,7 @@ module rtu_tb;
     expect_register(LEAVES_ADDR, 32'(count_leaves), "LEAVES");
     expect_register(FETCHES_ADDR, 32'(count_fetches), "FETCHES");
     if (passes > 0) begin
-      expect_register(NODES_ADDR, 32'(passes * longint'(info[3])), "NODES");
+      if (!tile_case) expect_register(NODES_ADDR, 32'(passes * longint'(info[3])), "NODES");
       if (count_leaves != passes * longint'(info[4]))
         fail($sformatf("%0d leaf requests in %0d passes, the case has %0d a pass", count_leaves, passes, info[4]));
     end
@@ -1256,28 +1323,28 @@ module rtu_tb;
   task automatic set_stimulus(input string kind);
     case (kind)
       "quiet": begin
-        gap_pct = 0; leaf_stall_pct = 0; done_stall_pct = 0; req_stall_pct = 0;
+        gap_pct = 0; leaf_stall_pct = 0; done_stall_pct = 0; req_stall_pct = 0; req_hold_pct = 0;
         latency_min = 4; latency_max = 4; beat_idle_pct = 0; interleave = 1'b0;
       end
       "mild": begin
-        gap_pct = 10; gap_max = 4; leaf_stall_pct = 10; done_stall_pct = 10; req_stall_pct = 10;
+        gap_pct = 10; gap_max = 4; leaf_stall_pct = 10; done_stall_pct = 10; req_stall_pct = 10; req_hold_pct = 0;
         latency_min = 6; latency_max = 24; beat_idle_pct = 5; interleave = 1'b0;
       end
       "misses": begin
-        gap_pct = 0; leaf_stall_pct = 0; done_stall_pct = 0; req_stall_pct = 0;
+        gap_pct = 0; leaf_stall_pct = 0; done_stall_pct = 0; req_stall_pct = 0; req_hold_pct = 3;
         latency_min = 1; latency_max = 10; beat_idle_pct = 5; interleave = 1'b1;
       end
       "brisk": begin
-        gap_pct = 5; gap_max = 2; leaf_stall_pct = 5; done_stall_pct = 5; req_stall_pct = 5;
+        gap_pct = 5; gap_max = 2; leaf_stall_pct = 5; done_stall_pct = 5; req_stall_pct = 5; req_hold_pct = 0;
         latency_min = 2; latency_max = 8; beat_idle_pct = 0; interleave = 1'b0;
       end
       "heavy": begin
-        gap_pct = 30; gap_max = 8; leaf_stall_pct = 50; done_stall_pct = 50; req_stall_pct = 40;
+        gap_pct = 30; gap_max = 8; leaf_stall_pct = 50; done_stall_pct = 50; req_stall_pct = 40; req_hold_pct = 0;
         latency_min = 4; latency_max = 30; beat_idle_pct = 20; interleave = 1'b1;
       end
       default: begin
         gap_pct = pick(0, 40); gap_max = pick(1, 10); leaf_stall_pct = pick(0, 60); done_stall_pct = pick(0, 60);
-        req_stall_pct = pick(0, 50); latency_min = pick(1, 20); latency_max = latency_min + pick(0, 40);
+        req_stall_pct = pick(0, 50); req_hold_pct = 0; latency_min = pick(1, 20); latency_max = latency_min + pick(0, 40);
         beat_idle_pct = pick(0, 30); interleave = chance(50);
       end
     endcase
@@ -1377,6 +1444,20 @@ module rtu_tb;
     wait_idle(edge_limit, "traffic");
     check_quiet(repeats);
     note($sformatf("%0d fetches at most outstanding, %0d beats interleaved", most_outstanding, interleaved_beats));
+  endtask
+
+  // Random stimulus on the run's own case, then on two cases of the tile bench that reach
+  // saturating arithmetic, deep cancellation and restarts whose threshold ties with the entries
+  task automatic run_random();
+    string tile_cases [2];
+    run_plain("random", 1, 1'b1);
+    if (seed % 2) tile_cases = '{"tile_edges", "tile_near"};
+    else tile_cases = '{"tile_face", "tile_deep"};
+    foreach (tile_cases[index]) begin
+      case_name = tile_cases[index];
+      load_case();
+      run_plain("random", 1, 1'b1);
+    end
   endtask
 
   // Misses are bound by the two fill-buffer entries, so a part of the case keeps the run short
@@ -1512,6 +1593,25 @@ module rtu_tb;
     dispatch_on = 1'b1;
     wait_idle(edge_limit, "traffic after reset");
     check_quiet(1);
+
+    // Reset again in test mode, where the reset acts and ends two edges sooner and the credits
+    // must still follow in time
+    note("core reset in test mode, scan_mode high and scan_en low");
+    @(posedge clk);
+    #(period_ns / 4.0);
+    scan_mode = 1'b1;
+    wait_edges(2);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    wait_edges(SCAN_RESET_EDGES + 2);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    while (core_acting) @(posedge clk);
+    wait_edges(GRANT_CYCLES + 2);
+    #(period_ns / 4.0);
+    scan_mode = 1'b0;
+    wait_idle(edge_limit, "root reload after the test-mode reset");
+    check_quiet(-1);
   endtask
 
   task automatic run_axi_reset();
@@ -1569,6 +1669,19 @@ module rtu_tb;
       if (image_first[word] == 0 && image_first[word + 1] == 0 && image_first[word + 2] == 0 && image_first[word + 3] == 0)
         return 32'(word) * 16;
     return '0;
+  endfunction
+
+  // Copy the root node to a free place
+  task automatic copy_root(input logic [31:0] root, output logic [31:0] place);
+    place = free_place();
+    if (place == 0) fail("no free place in the image for a copy of the root");
+    for (int beat = 0; beat < 4; beat++) image_first[(place >> 4) + beat] = image_first[(root >> 4) + beat];
+    image_first[place >> 4][95:64] = place;
+  endtask
+
+  function automatic bit root_fetch_open(input logic [31:0] address);
+    for (int entry = 0; entry < 4; entry++) if (fetch_valid[entry] && fetch_root[entry] && fetch_addr[entry] == address) return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic run_regs();
@@ -1641,8 +1754,29 @@ module rtu_tb;
     note($sformatf("%0d accesses chosen against a waiting one", contended_accesses));
     axi_write(ROOT_ADDR, root);
     expect_register(ROOT_ADDR, root, "ROOT");
+
+    // Slow the L1 so that ROOT can be written while the root copies load
+    note("ROOT moved while the root copies load");
+    latency_min = 80;
+    latency_max = 80;
     axi_write(CTRL_ADDR, 32'hFFFF_FFFF, 4'b0001);
     expect_register(CTRL_ADDR, 32'h1, "CTRL after setting ENABLE");
+    while (!root_fetch_open(root)) begin
+      @(posedge clk);
+      if (edge_now() > edge_limit) fail("the root copies were never fetched after ENABLE was set");
+    end
+    copy_root(root, new_root);
+    @(posedge axi_clk);
+    axi_write(ROOT_ADDR, new_root);
+    if (!root_fetch_open(root)) fail("the load of the old root ended before ROOT was written again");
+    while (root_fetch_open(root)) @(posedge clk);
+    wait_edges(10);
+    @(posedge axi_clk);
+    read_status(value);
+    if (value[1]) fail($sformatf("STATUS reads 0x%08h: the load of the old root set ROOT_LOADED", value));
+    note($sformatf("old root load ended, ROOT_LOADED clear, copies now load from 0x%08h", new_root));
+    root = new_root;
+    set_stimulus("mild");
 
     note("counters read while they count");
     queue_rays(repeats, 1'b0);
@@ -1657,10 +1791,7 @@ module rtu_tb;
     end
 
     // Move the root to a copy at a free place, with rays in flight and done records held
-    new_root = free_place();
-    if (new_root == 0) fail("no free place in the image for a copy of the root");
-    for (int beat = 0; beat < 4; beat++) image_first[(new_root >> 4) + beat] = image_first[(root >> 4) + beat];
-    image_first[new_root >> 4][95:64] = new_root;
+    copy_root(root, new_root);
     done_hold = 1'b1;
     wait_edges(20);
     @(posedge axi_clk);
@@ -1765,7 +1896,7 @@ module rtu_tb;
       "axi_reset": run_axi_reset();
       "regs": run_regs();
       "rebuild": run_rebuild();
-      "random": run_plain("random", 1, 1'b1);
+      "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

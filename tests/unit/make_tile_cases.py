@@ -166,8 +166,164 @@ def scene_deep(rng):
     return root.address, image, rays
 
 
+def scene_face(rng):
+    """A chain twelve nodes deep whose children all share one near face in x, so that for rays
+    along x every entry distance ties with the threshold of the restart."""
+    depth = 12
+    face = 0.8125
+
+    def level(i):
+        leaves = [bvh.Leaf((face, -1, -1), (face + 0.5 + 0.25 * j + 0.125 * i, 1, 1)) for j in range(3)]
+        if i + 1 == depth:
+            return bvh.Node(leaves)
+        # At least one leaf follows the chain child, so every level pushes
+        children = leaves[:]
+        children.insert(rng.randrange(3), level(i + 1))
+        return bvh.Node(children)
+
+    root = level(0)
+    bvh.layout_sequential(root, 0x20000)
+    image = bvh.image_of(root, rng)
+    rays = []
+    for line in range(64):
+        origin = [rng.uniform(-3.0, 0.5), rng.uniform(-0.9, 0.9), rng.uniform(-0.9, 0.9)]
+        inverse = [f32_bits(1.0 / rng.uniform(0.2, 4.0)), INFINITY, rng.choice([INFINITY, 0x7FC00000])]
+        tmax = INFINITY if line % 4 else f32_bits(rng.uniform(2.0, 40.0))
+        rays.append(traverse.Ray(line, [f32_bits(v) for v in origin], inverse, tmax))
+    return root.address, image, rays
+
+
+def scene_owner(rng):
+    """A chain that overflows the ring and then, popping, pushes again onto an empty stack, so
+    the bottom owner moves away from the restart ancestor before the restart."""
+    depth = 12
+
+    def level(i):
+        near = bvh.Leaf((i + 0.5, -1, -1), (i + 0.75, 1, 1))
+        inner = bvh.Node([bvh.Leaf((50 + 2 * i, -1, -1), (50.25 + 2 * i, 1, 1)),
+                          bvh.Leaf((50.5 + 2 * i, -1, -1), (50.75 + 2 * i, 1, 1))], jitter=True)
+        side = bvh.Node([inner, bvh.Leaf((51 + 2 * i, -1, -1), (51.5 + 2 * i, 1, 1))], jitter=True)
+        if i + 1 == depth:
+            return bvh.Node([near, side], jitter=True)
+        chain = level(i + 1)
+        return bvh.Node([chain, near, side], jitter=True)
+
+    # The far leaf is pushed first and lost, so only the restart from the root finds it
+    root = bvh.Node([level(1), bvh.Leaf((100, -1, -1), (101, 1, 1))], jitter=True)
+    bvh.layout_sequential(root, 0x30000)
+    image = bvh.image_of(root, rng)
+    rays = []
+    for line in range(64):
+        origin = [rng.uniform(-2.0, -0.5), rng.uniform(-0.9, 0.9), rng.uniform(-0.9, 0.9)]
+        inverse = [f32_bits(1.0 / rng.uniform(0.5, 3.0)), rng.choice([INFINITY, NEGATIVE_INFINITY]), INFINITY]
+        rays.append(traverse.Ray(line, [f32_bits(v) for v in origin], inverse, INFINITY))
+    return root.address, image, rays
+
+
+def scene_sticky(rng):
+    """Two leaves whose near planes tie but for bits of d that fall below the plane adder's
+    window, so that only the sticky bit of d orders them."""
+    # Node origin 0 and step 2^-5: leaf 1 starts at x = 2, leaf 0 at y = 2
+    root = bvh.Node([bvh.Leaf((0, 2, 0), (4, 6, 4)), bvh.Leaf((2, 0, 0), (6, 4, 4))])
+    bvh.layout_sequential(root, 0x38000)
+    image = bvh.image_of(root, rng)
+    rays = []
+    for line in range(48):
+        # With d_x = -(a + b) and d_y = -a, the near planes are 2 - a - b rounded down and 2 - a;
+        # b lies below the window, so a lost sticky bit makes them tie
+        a = rng.choice([1, 2, 3, 5, 8, 12]) * 2.0 ** -13
+        b = rng.choice([1, 2, 3]) * 2.0 ** rng.choice([-26, -25])
+        if line % 4 == 3:
+            b = 0.0
+        origin = [a + b, a, rng.choice([0.5, 1.0, 3.0])]
+        inverse = [f32_bits(1.0), f32_bits(1.0), rng.choice([INFINITY, 0x7FC00000])]
+        if line % 2:
+            # Swap the roles of x and y, with the leaves in the other order
+            origin = [origin[1], origin[0], origin[2]]
+        rays.append(traverse.Ray(line, [f32_bits(v) for v in origin], inverse, INFINITY))
+    return root.address, image, rays
+
+
+def patch_origin(image, node, axis, bits):
+    """Overwrite one origin of a node in the image, after quantisation."""
+    word = node.address // 16 + 1
+    image[word] = image[word] & ~(0xFFFFFFFF << (32 * axis)) | bits << (32 * axis)
+
+
+def scene_edges(rng):
+    """Values at the ends of the range: differences and steps that saturate FP24, tiny nodes
+    seen from far away, and node origins of infinity or NaN."""
+    huge = []
+    for _ in range(12):
+        low = [rng.uniform(2.9e38, 3.2e38) for _ in range(3)]
+        huge.append((tuple(low), tuple(v + rng.uniform(1e36, 1e37) for v in low)))
+    tiny = []
+    for _ in range(12):
+        low = [1.0 + rng.uniform(-2.0 ** -14, 2.0 ** -14) for _ in range(3)]
+        tiny.append((tuple(low), tuple(v + rng.uniform(2.0 ** -24, 2.0 ** -20) for v in low)))
+    plain = random_boxes(rng, 24, 4, 2.5)
+    plain = [(tuple(v - 40 for v in low), tuple(v - 40 for v in high)) for low, high in plain]
+    parts = [bvh.build(huge, jitter=True), bvh.build(tiny, jitter=True), bvh.build(plain, jitter=True)]
+    root = bvh.Node(parts)
+    bvh.layout_sequential(root, 0x18000)
+    image = bvh.image_of(root, rng)
+
+    # Node origins that convert to the largest finite FP24 of their sign
+    patched = [node for node in bvh.nodes_of(parts[2])]
+    specials = [INFINITY, NEGATIVE_INFINITY, 0x7FC00000, 0xFFC00000]
+    for number, node in enumerate(patched[-4:]):
+        patch_origin(image, node, number % 3, specials[number % 4])
+
+    rays = []
+    for line in range(160):
+        group = line % 4
+        if group == 0:
+            # From the far negative end, so n - o exceeds the range; a tiny direction on y or z
+            # gives an inverse whose step saturates
+            target = [rng.uniform(2.9e38, 3.3e38) for _ in range(3)]
+            origin = [-rng.uniform(2.9e38, 3.3e38), target[1] * rng.uniform(0.99, 1.0),
+                      target[2] * rng.uniform(0.99, 1.0)]
+            inverse = [f32_bits(2.0 ** rng.randrange(-10, 4)),
+                       inverse_bits(rng.choice([1e-30, -1e-25, 1e-12, 1.0])),
+                       inverse_bits(rng.choice([1e-28, 1e-6, -1.0]))]
+            rays.append(traverse.Ray(line, [f32_bits(v) for v in origin], inverse, INFINITY))
+            continue
+        if group == 1:
+            # Tiny nodes from 2^23 away
+            target = [1.0 + rng.uniform(-2.0 ** -14, 2.0 ** -14) for _ in range(3)]
+            origin = [target[a] + rng.choice([-1, 1]) * 2.0 ** 23 * rng.uniform(0.5, 1.0) for a in range(3)]
+        elif group == 2:
+            target = [rng.uniform(-44, -36) for _ in range(3)]
+            origin = [rng.uniform(-60, -20) for _ in range(3)]
+        else:
+            target = [rng.uniform(-44, -36) for _ in range(3)]
+            origin = [rng.uniform(-3, 3) for _ in range(3)]
+        rays.append(ray_towards(rng, line, origin, target, parallel=0.1))
+    return root.address, image, rays
+
+
+def edge_counts(root, image, rays):
+    """Node tests whose difference or step saturates, and tested origins of infinity or NaN."""
+    memory = bvh.Memory(image)
+    differences = steps = specials = 0
+    for ray in rays:
+        terms = traverse.RayTerms(ray)
+        for address in traverse.traverse(memory, root, ray).nodes:
+            node = memory.node(address)
+            for axis in range(3):
+                if (node.origin_bits[axis] >> 23) & 0xFF == 0xFF:
+                    specials += 1
+                origin = fp24.from_fp32(node.origin_bits[axis], fp24.RZ)
+                if fp24.sub(origin, terms.origin[axis], fp24.RZ) & 0x7FFFFF == fp24.MAX_POSITIVE:
+                    differences += 1
+                if fp24.scale(terms.inverse[axis], node.exponents[axis]) & 0x7FFFFF == fp24.MAX_POSITIVE:
+                    steps += 1
+    return differences, steps, specials
+
+
 SCENES = [("scales", scene_scales, 21), ("near", scene_near, 22), ("grid", scene_grid, 23),
-          ("deep", scene_deep, 24)]
+          ("deep", scene_deep, 24), ("edges", scene_edges, 25), ("face", scene_face, 26),
+          ("owner", scene_owner, 27), ("sticky", scene_sticky, 28)]
 
 
 def ray_word(ray):
@@ -237,6 +393,11 @@ def main():
         leaves, restarts = write_case(folder, root, image, rays)
         print("tile_%s: %d nodes, %d rays, %d leaf records, %d restarts" % (
             name, len(image) // 4, len(rays), leaves, restarts), flush=True)
+        if name == "edges":
+            counts = edge_counts(root, image, rays)
+            print("tile_edges: %d saturated differences, %d saturated steps, %d origins of infinity or NaN" % counts)
+            if 0 in counts:
+                sys.exit("tile_edges lacks one of the edge cases it is written for")
 
 
 if __name__ == "__main__":

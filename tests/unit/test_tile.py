@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import struct
 import sys
 
@@ -174,20 +175,23 @@ def parse(path, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rays", type=int, default=32, help="RAYS_PER_TILE to build with")
+    parser.add_argument("--rays", type=int, help="RAYS_PER_TILE to build with (default: the package's)")
     options = parser.parse_args()
 
     sources = rtl(*TILE_FILES)
+    with open(sources[0]) as handle:
+        text = handle.read()
+    found = re.search(r"RAYS_PER_TILE = (\d+);", text)
+    if not found:
+        sys.exit("cannot find RAYS_PER_TILE in %s" % sources[0])
+    if options.rays is None:
+        options.rays = int(found.group(1))
     name = "tile"
-    if options.rays != 32:
-        # Build against a copy of the package with a smaller tile
+    if options.rays != int(found.group(1)):
+        # Build against a copy of the package with another tile size
         folder = os.path.join(BUILD, "pkg%d" % options.rays)
         os.makedirs(folder, exist_ok=True)
-        with open(sources[0]) as handle:
-            text = handle.read()
-        text = text.replace("RAYS_PER_TILE = 32;", "RAYS_PER_TILE = %d;" % options.rays)
-        if "RAYS_PER_TILE = %d;" % options.rays not in text:
-            sys.exit("cannot set RAYS_PER_TILE in the package copy")
+        text = text.replace(found.group(0), "RAYS_PER_TILE = %d;" % options.rays)
         sources[0] = os.path.join(folder, "rtu_pkg.sv")
         with open(sources[0], "w") as handle:
             handle.write(text)

@@ -30,8 +30,10 @@ def build(top, sources, name):
     """Compile a testbench with Verilator and return the path of the binary."""
     folder = os.path.join(BUILD, name)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", JOBS, "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", top, "-Mdir", folder, "-o", top] + sources
+               "-Wno-style", "-I" + os.path.join(ROOT, "tests", "unit"), "--top-module", top, "-Mdir", folder,
+               "-o", top] + sources
     print("build: %s" % name, flush=True)
+    os.makedirs(folder, exist_ok=True)
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         print(result.stdout)
