@@ -231,8 +231,10 @@ TOP_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/abstract/rtu_tile.lef" \
   FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_slow.lib" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_fast.lib"
-# Every top script counts for every top stage, as they source one another.
-TOP_LAYOUT := $(filter-out flow/rtu/route_settings.tcl,$(wildcard flow/rtu/*.tcl)) constraints/rtu.func.sdc $(COMMON_TCL)
+# Every top layout script counts for every top stage, as they source one
+# another. The clock tree and routing scripts count from the clock tree on.
+TOP_LAYOUT := $(addprefix flow/rtu/,floorplan.tcl macro_place.tcl outline.tcl pdn.tcl pins.tcl settings.tcl) \
+  constraints/rtu.func.sdc $(COMMON_TCL)
 
 # The top's layout stages join the build once all their scripts exist.
 TOP_SCRIPTS := $(wildcard flow/rtu/floorplan.tcl flow/rtu/macro_place.tcl flow/rtu/pins.tcl flow/rtu/pdn.tcl)
@@ -295,15 +297,15 @@ TOP_ROUTED_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
 
-# top_routed_stage(name, file, script, previous name, previous output)
+# top_routed_stage(name, file, script, previous name, previous output, other inputs)
 define top_routed_stage
 $(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key $(TILE)/keys/views.key FORCE
-	$$(call stamp,$$< $(TILE)/keys/views.key $(3) flow/rtu/route_settings.tcl $(TOP_LAYOUT))
+	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) flow/rtu/route_settings.tcl $(TOP_LAYOUT))
 $(TOP)/$(2): $(TOP)/keys/$(1).key $(5) $(TILE_ROUTED_VIEWS)
 	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ROUTED_ENV))
 endef
 
-$(eval $(call top_routed_stage,cts,9_cts.odb,flow/common/cts.tcl,detail_place,$(TOP)/8_detail_place.odb))
+$(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/common/global_route.tcl,cts,$(TOP)/9_cts.odb))
 $(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,global_route,$(TOP)/10_global_route.odb))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_route,$(TOP)/11_detail_route.odb))
@@ -413,6 +415,16 @@ test-flat:
 test-ir-split:
 	$(PYTHON) tests/flow/test_check_ir_split.py
 
+# Scan chains of the final netlists, shifted in simulation
+.PHONY: scan-flush test-scan-flush
+scan-flush: $(TILE)/final.odb $(TOP)/final.odb
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py rtu_tile $(TILE)/final.v --out $(BUILD)/scan/rtu_tile
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/flush.py rtu $(TOP)/final.v $(TILE)/final.v --out $(BUILD)/scan/rtu
+
+# The flush must fail on broken netlists
+test-scan-flush: $(TILE)/final.odb $(TOP)/final.odb
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/test_flush.py $(TILE)/final.v $(TOP)/final.v --out $(BUILD)/scan/test
+
 # Tile scan inputs reach only scan paths (the top's false path on them)
 .PHONY: check-scan-paths test-scan-paths
 check-scan-paths: $(TILE)/final.odb
@@ -433,14 +445,21 @@ early-top: $(TOP)/1_synth.v
 # Every level is rebuilt to GDS, judged whole by the signoff command, and
 # then held to the targets that the command does not measure.
 
-.PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-checks
 
 signoff-tile: $(TILE)/final.odb $(TILE)/final.gds $(TILE)/1_synth.v $(TILE_ROUTED_VIEWS)
 	signoff run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtu_tile
 
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/1_synth.v signoff-tile check-power-sources
 	signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtu
+
+# The project's own checks, each run whatever the others give
+SIGNOFF_CHECKS := check-final check-scan-paths scan-flush check-flat check-ir-split test-xcheck
+signoff-checks: signoff-top
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration

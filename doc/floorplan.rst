@@ -489,8 +489,9 @@ west edge and reaches only the west strip. Its tree is balanced to the core
 tree's latency at the crossing registers. The SRAM clock pins hang on the
 top's register tree, not on a tree of their own.
 
-Insertion delay is measured flat, from the ``clk`` port to every flip-flop,
-clock gate and SRAM clock pin, tiles included. It must stay within 595 ps
+Insertion delay is measured flat, from the ``clk`` port to every flip-flop
+and SRAM clock pin, tiles included. A clock gate is a node of the tree,
+clocked ahead of the flops behind it, and is not a sink. It must stay within 595 ps
 with a skew within 100 ps, so every sink is planned into a window of 490 to
 590 ps.
 
@@ -501,7 +502,7 @@ with a skew within 100 ps, so every sink is planned into a window of 490 to
      - Budget (ps)
    * - Top trunk, ``clk`` port to the tile clock pins
      - 300
-   * - Inside a tile, clock pin to flip-flops and clock gates
+   * - Inside a tile, clock pin to flip-flops
      - 250
    * - Tile sinks
      - 550, within 515 to 590
@@ -635,7 +636,7 @@ may have none.
 
 The insertion delay of a sink is the midpoint of its early and late clock
 arrival, which is its arrival without the 5% derates. The sinks are the
-clock pins of every flip-flop, latch, clock gate and SRAM that ``clk``
+clock pins of every flip-flop, latch and SRAM that ``clk``
 reaches, tiles included. A register that no clock reaches fails the check,
 and the sinks of ``axi_clk`` are counted but not judged. At the slow corner
 the latest sink must arrive within 595 ps, and the latest and earliest

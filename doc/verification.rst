@@ -570,3 +570,31 @@ It prints its progress and ends with ``PASS``, or with ``FAIL`` and a
 nonzero exit on an unknown output, a missing tool or file, a compile error
 or a crash. ``--replace rtl/FILE=COPY`` simulates a changed copy of one RTL
 file in its place, which is how you can see the check fail.
+
+Scan flush
+----------
+
+``make scan-flush`` shifts a pattern through every scan chain of the final
+netlists with ``tests/scan/flush.py``. For the top you give the tile's
+netlist as well, because each top chain runs through two chains of one
+tile. The script follows every chain from its ``scan_in`` bit through ``SI``
+and ``QN`` to its ``scan_out`` bit. Every scan flop must lie in exactly one
+chain and every tile chain must be used once. A chain's expected length is
+its number of flops, and its polarity is the parity of its flops and
+inverters, both taken from the netlist. Where a chain passes between ``clk``
+and ``axi_clk``, a lockup latch on the launching clock must stand between
+the two flops.
+
+Verilator then builds the netlist with the kit's combinational models, the
+project's own sequential models (``tests/scan/sequential_cells.v``) and
+empty SRAMs. It shifts with ``scan_en`` and ``scan_mode`` at 1 and both
+clocks in phase, for the longest chain's length plus 200 cycles. Every bit
+must leave its chain unchanged, or inverted for an inverting chain, with at
+least 200 bits checked on each chain. The tile takes about one minute and
+the top about five.
+
+``make test-scan-flush`` runs the flush on copies with a moved ``SI`` link,
+an ``SE`` tied low, a removed lockup latch and a missing file, each of which
+must fail with its own message, and on a copy with buffered clocks, which
+must pass. The simulation has no delays, so hold on scan paths is left to
+static timing in shift mode.

@@ -213,15 +213,12 @@ set insertion {}
 if {$ideal} {
   fail "the clocks are ideal, so insertion delay and skew are not measured"
 } else {
-  # Clock sinks: flops, latches, clock gates and memories
+  # Clock sinks: flops, latches and memories
+  # A clock gate is a node of the tree, clocked ahead of the flops behind
+  # it, so it is no sink.
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
-  }
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-    foreach pin [get_pins -of_objects $gate -filter "direction == input && is_clock"] {
-      dict set sinks [get_full_name $pin] $pin
-    }
   }
   puts "Measuring the clock arrival at [dict size $sinks] sinks"
 

@@ -386,11 +386,14 @@ proc sinks {net} {
 
 set plain {}
 set scanned {}
+set latches {}
 foreach inst [[block] getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]} $name]} {
     dict set scanned [$inst getName] 0
-  } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+  } elseif {[regexp {^(DHL|DLL)} $name]} {
+    dict set latches [$inst getName] 0
+  } elseif {[regexp {^DFF} $name]} {
     lappend plain [$inst getName]
   }
 }
@@ -430,7 +433,8 @@ foreach input $inputs {
       }
       set pin [[$sink getMTerm] getName]
       set inst [$sink getInst]
-      if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+      if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])
+          || ($pin eq "D" && [dict exists $latches [$inst getName]])} {
         lappend next $found
       }
     }
@@ -450,6 +454,15 @@ foreach input $inputs {
       continue
     }
     set name [$inst getName]
+    if {[dict exists $latches $name]} {
+      if {[dict get $latches $name]} {
+        fail "latch $name sits in two chains"
+        break
+      }
+      dict set latches $name 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
     if {[dict get $scanned $name]} {
       fail "flop $name sits in two chains"
       break
@@ -467,7 +480,12 @@ set loose [llength [lmap {name seen} $scanned {if {$seen} continue; set name}]]
 if {$loose} {
   fail "$loose scan flops are in no chain"
 }
-puts "Scan flops: [dict size $scanned], plain flops: [llength $plain], chains: $lengths"
+foreach {name seen} $latches {
+  if {!$seen} {
+    fail "latch $name is in no scan chain"
+  }
+}
+puts "Scan flops: [dict size $scanned], lockup latches: [dict size $latches], plain flops: [llength $plain], chains: $lengths"
 lappend rows [list "scan chains" [llength $inputs] [dict get $target scan_chains] \
   [expr {[llength $inputs] == [dict get $target scan_chains] ? "pass" : "fail"}]]
 

@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the top's flops join the chains after global placement"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from axi_clk to clk flops; each is open while its launching clock is low and feeds only a scan input"
+
 # Resets
 [[crossing]]
 scheme = "reset"

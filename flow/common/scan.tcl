@@ -99,6 +99,196 @@ proc distance {inst x y} {
   return [expr {abs($fx - $x) + abs($fy - $y)}]
 }
 
+# Clock source of a clock pin, traced back through buffers, inverters and
+# clock gates to an input port, as {port inverted}
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  set from "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  while {1} {
+    if {$net eq "NULL"} {
+      error "the clock of $from is not connected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "the clock of $from has no driver on net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+      set pin A
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set pin A
+      set inverted [expr {!$inverted}]
+    } elseif {[regexp {^ICG} $master]} {
+      set pin CLK
+    } else {
+      error "the clock of $from passes through [$inst getName] ($master), which is no buffer, inverter or clock gate"
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+}
+
+# Clock pin of a hardened block, as its Liberty view marks it
+proc block_clock_pin {inst} {
+  set master [[$inst getMaster] getName]
+  set names {}
+  foreach port [get_lib_pins -quiet -of_objects [get_lib_cells -quiet */$master]] {
+    if {[get_property $port is_clock]} {
+      lappend names [get_property $port name]
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] != 1} {
+    error "block [$inst getName] ($master) has [llength $names] clock pins in its Liberty view, not one"
+  }
+  return [$inst findITerm [lindex $names 0]]
+}
+
+# Clock domain of a scan flop or block: the clock port, and whether the
+# cell captures on that port's falling edge
+proc clock_domain {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lassign [clock_source [block_clock_pin $inst]] port falling
+  } else {
+    lassign [clock_source [$inst findITerm CLK]] port falling
+    if {[regexp {^SDFL} [$master getName]]} {
+      set falling [expr {!$falling}]
+    }
+  }
+  return [expr {$falling ? "$port falling" : $port}]
+}
+
+# Remove the buffers that placement put in front of a scan pin, and return
+# the pin. They were sized for the wire from the scan_in port, but the
+# chain now reaches the pin from its own last flop.
+proc strip_repeaters {iterm} {
+  set inverted 0
+  while {[regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName] kind]} {
+    set inst [$iterm getInst]
+    set out [[$inst findITerm Y] getNet]
+    set loads {}
+    if {$out ne "NULL"} {
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$out getBTerms]]} {
+      error "[$inst getName] in front of a scan pin has [llength $loads] loads, not one"
+    }
+    if {[string match *INV $kind]} {
+      set inverted [expr {!$inverted}]
+    }
+    set iterm [lindex $loads 0]
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  if {$inverted} {
+    error "an odd number of inverters stands in front of [[$iterm getInst] getName]"
+  }
+  return $iterm
+}
+
+# Gather the flops of every domain but the largest into one stretch of the
+# serpentine, placed inside the segment that holds its middle flop, so that
+# as few chains as possible change domain.
+proc gather_domains {order domains chains} {
+  set count [llength $order]
+  set sizes {}
+  foreach inst $order {
+    dict incr sizes [dict get $domains $inst]
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $sizes]
+  foreach {domain size} [lrange $ranked 2 end] {
+    set members {}
+    set rest {}
+    set positions {}
+    set index 0
+    foreach inst $order {
+      if {[dict get $domains $inst] eq $domain} {
+        lappend members $inst
+        lappend positions $index
+      } else {
+        lappend rest $inst
+      }
+      incr index
+    }
+
+    # Find the segment of the middle flop
+    set middle [lindex $positions [expr {$size / 2}]]
+    set segment 0
+    while {($segment + 1) * $count / $chains <= $middle} {
+      incr segment
+    }
+    set first [expr {$segment * $count / $chains}]
+    set last [expr {($segment + 1) * $count / $chains}]
+
+    # Centre the stretch on the middle flop, inside the segment if it fits
+    set start [expr {$middle - $size / 2}]
+    if {$size <= $last - $first} {
+      set start [expr {min(max($start, $first), $last - $size)}]
+    } else {
+      set start [expr {min($first, $count - $size)}]
+    }
+    set order [concat [lrange $rest 0 [expr {$start - 1}]] $members [lrange $rest $start end]]
+  }
+  return $order
+}
+
+# Put a chain's flops of other domains first, each domain together, so
+# that the chain ends in the domain of what it feeds.
+proc lead_with_other_domains {members domains last} {
+  set groups {}
+  foreach inst $members {
+    dict lappend groups [dict get $domains $inst] $inst
+  }
+  set ordered {}
+  dict for {domain insts} $groups {
+    if {$domain ne $last} {
+      lappend ordered {*}$insts
+    }
+  }
+  if {[dict exists $groups $last]} {
+    lappend ordered {*}[dict get $groups $last]
+  }
+  return $ordered
+}
+
+# Insert a lockup latch behind the launching flop of a domain change and
+# return the latch's output net. The latch is open while the launching
+# clock is low, so it holds the launched bit through the high phase.
+proc insert_lockup {launch data number} {
+  global vt_tags
+  set vt [dict get $vt_tags [lindex $::env(FLOW_VT) 0]]
+  set falling [string match "* falling" [clock_domain $launch]]
+  set master_name [expr {$falling ? "DHLx1_ASAP7_75t_$vt" : "DLLx1_ASAP7_75t_$vt"}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "lockup latch $master_name is not in the loaded libraries"
+  }
+
+  set name scan_lockup_$number
+  set latch [odb::dbInst_create [block] $master $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set out [odb::dbNet_create [block] ${name}_q]
+  [$latch findITerm Q] connect $out
+
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $out
+}
+
 # Stitch every scan flop into as many chains as there are scan_in bits.
 # A chain starts at its scan_in port. Whatever that port fed before (a
 # hardened block's own chain) is fed from the chain's last flop instead;
@@ -117,12 +307,27 @@ proc stitch_chains {band} {
       lappend flops $inst
     }
   }
-  set order [serpentine $flops $band]
+
+  # Find every flop's clock domain
+  set domains {}
+  set sizes {}
+  foreach inst $flops {
+    set domain [clock_domain $inst]
+    dict set domains $inst $domain
+    dict incr sizes $domain
+  }
+  set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0]
+  dict for {domain size} $sizes {
+    puts "Scan flops clocked by $domain: $size"
+  }
+
+  set order [gather_domains [serpentine $flops $band] $domains $chains]
   set count [llength $order]
 
   # Where each chain must end, and the chains in that order along the serpentine
   set keyed {}
   set ends {}
+  set cells [llength [[block] getInsts]]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [lindex $inputs $chain]
     set head [$port getNet]
@@ -130,31 +335,49 @@ proc stitch_chains {band} {
       set head [odb::dbNet_create [block] [$port getName]]
       $port connect $head
     }
-    set onward [$head getITerms]
+    set onward [lmap iterm [$head getITerms] {strip_repeaters $iterm}]
     if {[llength $onward]} {
       lassign [[lindex $onward 0] getAvgXY] found x y
+      set last [clock_domain [[lindex $onward 0] getInst]]
     } else {
       lassign [[lindex $outputs $chain] getFirstPinLocation] found x y
+      set last $main
     }
-    dict set ends $chain [list $head $onward $x $y]
+    dict set ends $chain [list $head $onward $x $y $last]
     lappend keyed [concat [serpentine_key $x $y $band] $chain]
+  }
+  set removed [expr {$cells - [llength [[block] getInsts]]}]
+  if {$removed} {
+    puts "Removed $removed buffers in front of the blocks' scan pins"
   }
   set by_end [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
   set lengths [lrepeat $chains 0]
+  set table {}
+  set lockups 0
   for {set segment 0} {$segment < $chains} {incr segment} {
     set chain [lindex $by_end $segment]
-    lassign [dict get $ends $chain] head onward x y
+    lassign [dict get $ends $chain] head onward x y last
 
     # Take the segment's flops, turned to end near the chain's end
     set members [lrange $order [expr {$segment * $count / $chains}] [expr {($segment + 1) * $count / $chains - 1}]]
     if {[llength $members] && [distance [lindex $members 0] $x $y] < [distance [lindex $members end] $x $y]} {
       set members [lreverse $members]
     }
+    set members [lead_with_other_domains $members $domains $last]
 
-    # Link the flops
+    # Link the flops, with a lockup latch at each change of domain
     set previous $head
+    set launch ""
+    set changes {}
+    set latches {}
     foreach inst $members {
+      if {$launch ne "" && [dict get $domains $launch] ne [dict get $domains $inst]} {
+        lappend changes "[dict get $domains $launch] to [dict get $domains $inst]"
+        set previous [insert_lockup $launch $previous $lockups]
+        lappend latches scan_lockup_$lockups
+        incr lockups
+      }
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
         $si disconnect
@@ -166,14 +389,25 @@ proc stitch_chains {band} {
         set previous [odb::dbNet_create [block] "[$inst getName]_scan_q"]
         $qn connect $previous
       }
+      set launch $inst
     }
 
     # Continue into the block's chain, or end on the output port
     if {[llength $onward]} {
+      if {$launch ne "" && [dict get $domains $launch] ne $last} {
+        lappend changes "[dict get $domains $launch] to $last"
+        set previous [insert_lockup $launch $previous $lockups]
+        lappend latches scan_lockup_$lockups
+        incr lockups
+      }
       foreach iterm $onward {
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
         $iterm connect $previous
       }
+      set sink [lindex $onward 0]
+      set end [string map {\\ ""} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
     } else {
       set out [lindex $outputs $chain]
       set old [$out getNet]
@@ -182,8 +416,20 @@ proc stitch_chains {band} {
         odb::dbNet_destroy $old
       }
       $out connect $previous
+      set end [$out getName]
     }
     lset lengths $chain [llength $members]
+    dict set table $chain [list [llength $members] $changes $latches $end]
   }
+
+  # Report the chains
+  puts [format "%-6s %6s  %-28s %-18s %s" Chain Flops "Domain changes" Lockups "Feeds"]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [dict get $table $chain] length changes latches end
+    set changed [expr {[llength $changes] ? [join $changes ", "] : "none"}]
+    set latched [expr {[llength $latches] ? [join $latches ", "] : "none"}]
+    puts [format "%-6d %6d  %-28s %-18s %s" $chain $length $changed $latched $end]
+  }
+  puts "Inserted $lockups lockup latches"
   return $lengths
 }

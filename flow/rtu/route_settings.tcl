@@ -1,10 +1,15 @@
 # rtu clock tree and routing settings
 
 # Clock tree
-# The SRAMs' clock pins hang on the register tree. The tiles' pins are
-# balanced by the latency that their views give.
+# The SRAMs' clock pins hang on the register tree. The tiles get a tree of
+# their own, and the register trees are delayed by a chain of balance
+# buffers to the latency of the tiles' flops.
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 set sram_clock_pin clk
+set block_masters {rtu_tile}
+set block_clock_pin clk
+set balance_buffer BUFx4_ASAP7_75t_SL
+set block_tree_spacing 100
 set cts_buffers {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_options {}

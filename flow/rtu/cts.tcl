@@ -1,0 +1,104 @@
+# rtu clock trees
+
+source flow/common/open.tcl
+open_stage
+source flow/rtu/route_settings.tcl
+source flow/rtu/clock.tcl
+
+# Take the SRAM and tile clock pins off the tree builder
+# The builder reads a tile's internal latency as far too long and pads the
+# register tree with about 10 ns of delay buffers, and it would clock the
+# SRAMs on a macro tree well before the registers. Both are connected again
+# once the register trees stand.
+set srams {}
+set tiles {}
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
+    set pin [$inst findITerm $sram_clock_pin]
+    lappend srams $pin [$pin getNet]
+    $pin disconnect
+  } elseif {$master in $block_masters} {
+    set pin [$inst findITerm $block_clock_pin]
+    lappend tiles $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# Build the register trees
+# Dummy loads are left out: the builder finds no master for its chosen
+# dummy cell (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
+
+# Hang each SRAM on the nearest leaf of its clock's register tree
+foreach {pin net} $srams {
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $net] {
+    lassign [[leaf_driver $leaf] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register tree leaf found for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+}
+puts "Hung [expr {[llength $srams] / 2}] SRAM clock pins on register tree leaves"
+
+# Give the tiles a tree of their own
+set port_net [[[block] findBTerm clk] getNet]
+set tile_pins {}
+foreach {pin net} $tiles {
+  if {[$net getName] ne [$port_net getName]} {
+    error "[[$pin getInst] getName] is clocked by [$net getName], not by the clk port"
+  }
+  lappend tile_pins $pin
+}
+set tile_root [block_tree $port_net $tile_pins $cts_root_buffer $block_tree_spacing]
+puts "Built a tree for [llength $tile_pins] tile clock pins"
+
+# Balance the register trees to the tiles' flops
+# A tile's flops see its pin's arrival plus the latency inside it, which
+# its view gives. A chain of buffers at the root of the register tree
+# delays the top's registers and SRAMs to the same mean, and axi_clk's
+# tree is then delayed to the core registers' mean at the crossings.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set inside [block_latency $block_clock_pin]
+set blocks [get_cells -filter "ref_name =~ [join $block_masters |]" *]
+set pins [get_pins -of_objects $blocks -filter "name == $block_clock_pin"]
+set tile_sinks [expr {[mean_pin_arrival $pins clk] + $inside}]
+puts [format "Tile flops: pins %.1f ps + %.1f ps inside = %.1f ps at SS" \
+  [expr {$tile_sinks - $inside}] $inside $tile_sinks]
+delay_tree clk $port_net [list $tile_root] $tile_sinks $balance_buffer
+set core [mean_clock_arrival clk slow]
+set axi_net [[[block] findBTerm axi_clk] getNet]
+delay_tree axi_clk $axi_net {} $core $balance_buffer
+puts [format "Register means: clk %.1f ps, axi_clk %.1f ps at SS" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
+
+# Legalize the trees
+estimate_parasitics -placement
+detailed_placement
+
+# Repair with the trees built
+# Reading the constraints again moves the port budgets to the trees'
+# mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage
+report_stage
+report_clock_tree
