@@ -10,7 +10,9 @@ BUILD := build
 PYTHON := python3
 
 # Threads a run may use; fixed so that a run repeats exactly
+# The top's detailed routing takes more, as the longest stage.
 NUM_CORES := 4
+ROUTE_CORES := 8
 
 # Design file lists
 TILE_JSON ?= designs/rtu_tile.json
@@ -60,14 +62,14 @@ define orfs_synth
 endef
 
 # OpenROAD stage
-# openroad_stage(level, name, script, input, environment)
+# openroad_stage(level, name, script, input, environment, threads)
 define openroad_stage
 	@echo "== $(1): $(2)"
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
 	  FLOW_INPUT=$(4) FLOW_OUTPUT=$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	  FLOW_DONT_USE="$(DONT_USE)" $(5) \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(3) \
+	  openroad -no_init -no_splash -threads $(or $(6),$(NUM_CORES)) -exit $(3) \
 	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(2).summary
@@ -297,17 +299,17 @@ TOP_ROUTED_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
 
-# top_routed_stage(name, file, script, previous name, previous output, other inputs)
+# top_routed_stage(name, file, script, previous name, previous output, other inputs, threads)
 define top_routed_stage
 $(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key $(TILE)/keys/views.key FORCE
-	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) flow/rtu/route_settings.tcl $(TOP_LAYOUT))
+	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) flow/rtu/route_settings.tcl $(TOP_LAYOUT),$(7))
 $(TOP)/$(2): $(TOP)/keys/$(1).key $(5) $(TILE_ROUTED_VIEWS)
-	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ROUTED_ENV))
+	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ROUTED_ENV),$(7))
 endef
 
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/common/global_route.tcl,cts,$(TOP)/9_cts.odb))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,global_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,global_route,$(TOP)/10_global_route.odb,,$(ROUTE_CORES)))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_route,$(TOP)/11_detail_route.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds

@@ -89,29 +89,37 @@ proc delay_tree {clock root keep target master_name} {
     }
   }
 
-  # Add buffers one by one, each between the chain's end and the tree
+  # Add buffers between the chain's end and the tree
   # The first one can make the tree faster, since it takes the port
-  # driver's long wire, so only the arrival counts.
+  # driver's long wire, so the delay of a buffer is taken from the second,
+  # and the rest follow in one batch and then one by one.
   set count 0
-  set from $root
   set arrival $start
   set step 0
   while {$arrival + max($step, 0) / 2 < $target} {
-    if {$count == 100} {
+    if {$count >= 100} {
       error "$clock: 100 balance buffers reach only $arrival ps of $target ps"
     }
-    incr count
-    if {$count > 1} {
-      set from [odb::dbNet_create [block] ${clock}_balance_link_$count]
-      set output [$last findITerm Y]
-      $output disconnect
-      $output connect $from
+    set batch 1
+    if {$count >= 2 && $step > 0} {
+      set batch [expr {max(1, int(($target - $arrival) / $step - 0.5))}]
     }
-    set last [place_buffer $master_name ${clock}_balance_$count $from $delayed]
+    for {set k 0} {$k < $batch} {incr k} {
+      incr count
+      if {$count == 1} {
+        set from $root
+      } else {
+        set from [odb::dbNet_create [block] ${clock}_balance_link_$count]
+        set output [$last findITerm Y]
+        $output disconnect
+        $output connect $from
+      }
+      set last [place_buffer $master_name ${clock}_balance_$count $from $delayed]
+    }
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_clock_arrival $clock slow]
-    set step [expr {$arrival - $previous}]
+    set step [expr {($arrival - $previous) / $batch}]
   }
   puts [format "%s: %d balance buffers move the registers from %.1f to %.1f ps (target %.1f ps)" \
     $clock $count $start $arrival $target]

@@ -32,9 +32,16 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
 
-# Hang each SRAM on the nearest leaf of its clock's register tree
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net above the nearest leaf buffer (or from the leaf, behind a clock
+# gate), so that it sees about the leaf's arrival without its wire.
+set count 0
 foreach {pin net} $srams {
-  lassign [[$pin getInst] getLocation] x y
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    error "[[$pin getInst] getName] has no clock pin shape"
+  }
   set best ""
   set best_distance 0
   foreach leaf [leaf_nets $net] {
@@ -48,9 +55,14 @@ foreach {pin net} $srams {
   if {$best eq ""} {
     error "no register tree leaf found for [[$pin getInst] getName]"
   }
-  $pin connect $best
+  set input [[leaf_driver $best] findITerm A]
+  set above [expr {$input eq "NULL" ? $best : [$input getNet]}]
+  incr count
+  set sram_net [odb::dbNet_create [block] sram_clock_$count]
+  place_buffer $cts_root_buffer sram_clock_$count $above $sram_net [list $x $y]
+  $pin connect $sram_net
 }
-puts "Hung [expr {[llength $srams] / 2}] SRAM clock pins on register tree leaves"
+puts "Hung $count SRAM clock pins on the register tree"
 
 # Give the tiles a tree of their own
 set port_net [[[block] findBTerm clk] getNet]
