@@ -385,6 +385,10 @@ Requests and grants
   grant sends a root-test burst; a fetch grant sends nothing, and the node
   arrives later as a node burst. A read of an invalid line returns a
   one-cycle miss (``xbar_kind`` 3) for the ray instead of a burst.
+  The tile also holds all three requests low while its queue of pending
+  node decisions has fewer than four free entries (five while a popped
+  entry is being written back), so that a granted node always finds room.
+  A ray that waits may therefore see no request for some cycles.
 
 Bursts
   A burst is four consecutive lane cycles, the first with ``xbar_first``.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at SS (0.63 V, 100 C) with
-ideal clocks and placement parasitics; hold, overflow and DRC need a routed
-database and read "not run" until then. Cell counts leave out taps.
+One row a run that reached a stage. Setup is at SS (0.63 V, 100 C) and hold
+at FF, with ideal clocks before the clock tree, propagated clocks after it,
+and parasitics from placement or global routing. Cell counts leave out taps
+and fill.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +46,30 @@ database and read "not run" until then. Cell counts leave out taps.
      - not run
      - not run
      - 30,397 cells, die 616.5 x 287.3 um
+   * - ``first_pass``
+     - rtu_tile
+     - global route (detailed route unfinished)
+     - +22.8
+     - 0
+     - +9.7 ps
+     - none
+     - 20,277 after the first iteration
+     - 48,044 cells, die 131.3 x 88.6 um
+   * - ``first_pass``
+     - rtu
+     - detailed placement
+     - +3.1
+     - 0
+     - -10.3 ps (before the tree)
+     - not run
+     - not run
+     - 31,979 cells, die 616.5 x 287.3 um
+   * - ``first_pass`` (trial tree)
+     - rtu
+     - clock tree, on the tile's global-route views
+     - -189.8
+     - -51,748
+     - +4.4 ps
+     - not run
+     - not run
+     - 38,573 cells

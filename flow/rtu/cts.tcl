@@ -33,9 +33,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
 
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net above the nearest leaf buffer (or from the leaf, behind a clock
-# gate), so that it sees about the leaf's arrival without its wire.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from a
+# net some levels above the nearest leaf buffer (stopping at a clock gate).
+# The SRAM is then clocked a little ahead of the flops, which saves hold
+# buffers at its inputs and gives its read time to the lanes.
 set count 0
 foreach {pin net} $srams {
   lassign [$pin getAvgXY] found x y
@@ -55,8 +56,12 @@ foreach {pin net} $srams {
   if {$best eq ""} {
     error "no register tree leaf found for [[$pin getInst] getName]"
   }
-  set input [[leaf_driver $best] findITerm A]
-  set above [expr {$input eq "NULL" ? $best : [$input getNet]}]
+  set above $best
+  for {set level 0} {$level < $sram_levels_up} {incr level} {
+    set input [[leaf_driver $above] findITerm A]
+    if {$input eq "NULL"} break
+    set above [$input getNet]
+  }
   incr count
   set sram_net [odb::dbNet_create [block] sram_clock_$count]
   place_buffer $cts_root_buffer sram_clock_$count $above $sram_net [list $x $y]
@@ -106,6 +111,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,6 +6,7 @@
 # buffers to the latency of the tiles' flops.
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 set sram_clock_pin clk
+set sram_levels_up 2
 set block_masters {rtu_tile}
 set block_clock_pin clk
 set balance_buffer BUFx4_ASAP7_75t_SL

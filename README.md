@@ -9,30 +9,37 @@ holds 20 SRAMs, the node crossbar and the external ports, on ASAP7 at 1.0 GHz
 
 ![Placed top level: tiles green, SRAMs orange, standard cells blue, pins red](runs/images/rtu_placed.png)
 
-The design is at its trial netlist: both levels are synthesised and placed
-at full size, and nothing is routed or signed off yet.
+The design is between its trial netlist and its first full pass: both
+levels are placed at full size, the tile has its clock tree and global
+route, and the top has been placed again with its scan lockup latch. No
+level is routed to GDS or signed off yet.
 
 ## Targets and results
 
-The figures come from a clean checkout of commit `d140224`, built by `make ci`
-and `make top-detail-place`, and from the runs named in the last column
-(records in `runs/`). Timing is at SS after detailed placement, with ideal
-clocks, scan flops, clock gates, 5% derates and 30 ps of setup uncertainty.
+The figures come from the runs of commit `19a42fe` recorded in
+`runs/first_pass.rst` (tile and top in `build/`, made by `make tile-global-route`
+and `make top-detail-place`), except where the last column names another
+run. Setup is at SS and hold at FF, with 5% derates and 30 ps of setup
+uncertainty, ideal clocks before the clock tree and propagated clocks after
+it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | tile +85.1 ps; top -41.2 ps WNS, -89.5 ps TNS (open) | `runs/trial_placement.rst` |
-| Throughput | 2.0 nodes per cycle | 1.865 (open) | bench `test=workload`, `runs/sizing.rst` |
-| Tile size | about 25,000 cells | 39,412 cells placed at 16 rays (open) | `runs/sizing.rst` |
-| Top size | about 17,000 cells | 30,397 cells placed (open) | `runs/trial_placement.rst` |
-| Tile utilization | 58% | 57.3% | `runs/trial_placement.rst` |
-| Tile outline | 3:2 | 131.3 x 88.6 um (1.48:1) | `runs/trial_placement.rst` |
-| Top outline | about 2:1 | 616.5 x 287.3 um (2.15:1) | `runs/trial_placement.rst` |
-| Channels between tiles | at most 12 um | 12 um | `flow/rtu/settings.tcl` |
-| Insertion delay, skew | 595 ps, 100 ps | not built yet | |
-| SLVT share | at most 35% | tile 7.2%; top not measured yet | `make check-floorplan` |
+| Core clock, tile | 1.0 GHz | +22.8 ps WNS after global route | `runs/first_pass.rst` |
+| Core clock, top | 1.0 GHz | +3.1 ps at placement; -189.8 ps after a trial clock tree (open) | `runs/first_pass.rst` |
+| Hold at FF | met | tile +9.7 ps after global route; top +4.4 ps in the trial tree | `runs/first_pass.rst` |
+| Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
+| Tile size | about 25,000 cells | 39,408 placed, 48,044 after the tree (open) | `runs/first_pass.rst` |
+| Top size | about 17,000 cells | 31,979 placed (open) | `runs/first_pass.rst` |
+| Tile utilization | 58% | 56.9% placed | `make check-floorplan` |
+| Tile outline | 3:2 | 131.3 x 88.6 um (1.48:1) | `runs/sizing.rst` |
+| Top outline | about 2:1 | 616.5 x 287.3 um (2.15:1) | `make check-floorplan-top` |
+| Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
+| Insertion delay, skew | 595 ps, 100 ps | tile flops at 605.4 ps in the trial tree (open); flat check not run | `runs/first_pass.rst` |
+| SLVT share | at most 35% | tile 7.2%, top 8.8% | `make check-floorplan`, `check-floorplan-top` |
 | Static IR drop | 3% (1% tile, 2% top) | not measured yet | |
-| Hold at FF | met | not measured yet | |
+| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
+| Scan | every flop in a chain, lockups at domain changes | 4 and 16 chains, 1 lockup latch; flush passes on the placed netlists | `runs/first_pass.rst` |
 
 ## Status
 
@@ -42,35 +49,46 @@ Closed:
   review (`doc/`).
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - RTL at full size (`rtl/`), with the self-checking testbench passing all
-  twelve runs on the RTL and on the RTL as Yosys reads it, and the mutant
-  checks of both levels meeting their bars (`runs/mutants.rst`).
-- Synthesis, floorplan, pins, power grid, scan swap and placement of both
-  levels (`flow/`, `constraints/`).
+  twelve runs on the RTL and on the RTL as Yosys reads it, coverage above
+  90% at both levels, the mutant checks of both levels meeting their bars
+  (`runs/mutants.rst`), and a four-state reset check in Icarus
+  (`tests/xcheck/`).
+- Synthesis, floorplan, pins, power grid, scan with lockup latches, and
+  placement of both levels; clock tree and global route of the tile
+  (`flow/`, `constraints/`).
+- The project's own checks are written and have each been seen to fail on a
+  wrong input: scan flush, scan-path proof, flat timing and insertion delay,
+  floorplan targets, drop split, top feed points.
 
-Open (each is listed in `signoff/pending` with its figure):
+Open (each miss is listed in `signoff/pending` with its figure):
 
+- The tile's detailed routing ran too slowly to finish in this pass, so
+  neither level has GDS, hand-off views or a whole `signoff run` yet.
+- The top's clock tree and routing on the routed tile's views; its trial
+  tree missed setup by 190 ps on the lanes into the tiles.
+- Insertion delay at the tile flops is about 10 ps over its 595 ps limit in
+  the trial tree.
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
-  and is missed.
-- The tile is far above its cell estimate at every allowed `RAYS_PER_TILE`,
-  and the top above its estimate too.
-- The top misses 1.0 GHz by 41 ps at placement, on scan connections into the
-  tiles.
-- Eleven surviving mutants still need tests (`runs/mutants.rst`).
-- Clock trees, routing, GDS, hand-off views and every sign-off check that
-  needs a routed database.
+  and is missed; the tile and top are above their cell estimates.
+- Surviving mutants: top 1 and tile 21, 108 (`runs/mutants.rst`). At a
+  release only the top's bench counts, and the tile's mutant score from it
+  alone is 80%, below the bar of 85%.
+- RTL freeze is not declared.
 
 ## Using the repository
 
 You need the tools of the chip machine image: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Python 3, KLayout's
-Python module, and the sign-off command `signoff`, which is the project's
-sign-off: only a `SIGNOFF PASS` from it counts as signed off.
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout with its Python module, Python 3, and the sign-off command `signoff`,
+which is the project's sign-off: only a `SIGNOFF PASS` from it counts as
+signed off.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | lock, design and bench checks, mutants, model tests, the tile flow through global placement with its checks, and the early sign-off checks of both levels |
+| `make ci` | lock, design, bench, coverage and mutant checks, model tests, the four-state reset check, the tile flow through global placement with its checks, and the early sign-off checks of both levels |
 | `make tile`, `make top` | synthesis through detailed placement of each level |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `python3 tests/model/runner.py` | tests of the reference model |
 | `python3 model/make_cases.py` | writes `tests/cases/` again |
 
