@@ -99,6 +99,7 @@ before, so the tile's later stages were kept. The scan flush
 (``tests/scan/flush.py``) passes on the placed netlists of both levels::
 
    SCAN FLUSH PASS: rtu_tile, 4 chains, 9123 scan flops, 75 s
+   SCAN FLUSH PASS: rtu, 16 chains, 77324 scan flops, 362 s
 
 Top
 ---

@@ -16,10 +16,10 @@ level is routed to GDS or signed off yet.
 
 ## Targets and results
 
-The figures come from the runs of commit `19a42fe` recorded in
-`runs/first_pass.rst` (tile and top in `build/`, made by `make tile-global-route`
-and `make top-detail-place`), except where the last column names another
-run. Setup is at SS and hold at FF, with 5% derates and 30 ps of setup
+The figures come from the build recorded in `runs/first_pass.rst`, whose
+stage keys match commit `19a42fe` (`make tile-global-route` and
+`make top-detail-place` find nothing to redo there), except where the last
+column names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of setup
 uncertainty, ideal clocks before the clock tree and propagated clocks after
 it.
 
