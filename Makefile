@@ -427,6 +427,15 @@ scan-flush: $(TILE)/final.odb $(TOP)/final.odb
 test-scan-flush: $(TILE)/final.odb $(TOP)/final.odb
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tests/scan/test_flush.py $(TILE)/final.v $(TOP)/final.v --out $(BUILD)/scan/test
 
+# Track use across the spine cuts and the middle channel
+.PHONY: check-spine check-spine-global test-spine
+check-spine: $(TOP)/final.odb
+	$(call flow_check,rtu,scripts/spine_tracks.tcl,$<,)
+check-spine-global: $(TOP)/10_global_route.odb
+	$(call flow_check,rtu,scripts/spine_tracks.tcl,$<,)
+test-spine: $(TOP)/10_global_route.odb $(TOP)/8_detail_place.odb
+	tests/flow/test_spine_tracks.sh $^
+
 # Tile scan inputs reach only scan paths (the top's false path on them)
 .PHONY: check-scan-paths test-scan-paths
 check-scan-paths: $(TILE)/final.odb
@@ -457,7 +466,7 @@ signoff-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/1_synth.v signoff-tile che
 	signoff run signoff/rtu.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtu
 
 # The project's own checks, each run whatever the others give
-SIGNOFF_CHECKS := check-final check-scan-paths scan-flush check-flat check-ir-split test-xcheck
+SIGNOFF_CHECKS := check-final check-scan-paths scan-flush check-flat check-spine check-ir-split test-xcheck
 signoff-checks: signoff-top
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \

@@ -339,6 +339,107 @@ stand in the bands and in the channels between tiles. M4 in the two bands
 high-activity lanes is applied only on tracks that are left over after the
 global route.
 
+Checking the track budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spine_tracks.tcl`` measures the budget on a routed or
+global-routed database of the top (``FLOW_INPUT``), at each cut and in the
+middle channel of the north row (L1 bus, below). It is the measurement on
+the global route that findings B1 and B4 of the Design review call for.
+The tiles are found by their master and orientation, and every other block
+is taken as an SRAM. A cut runs through the middle of the channel between
+two tile columns. W and E lie half a channel outside the tile block, at the
+outer edges of segments 0 and 3, so that every segment is one tile pitch
+centred on its pair, and the check stops if an SRAM crosses a cut. The
+regions are bounded by the tile rows and the SRAMs, and the strips along
+the north and south edges are regions of their own.
+
+On a detail-routed database the check counts the wire segments that span a
+cut. On a global-routed one it counts the route guides that span the gcell
+edge nearest the cut, which is where the global router counts its use. A
+net is counted once for each layer and track on which it crosses. The
+tracks of a layer are those of its track grid in the region, and a track is
+free unless a wire on it would come closer than the layer's spacing to a
+power strap, a tile or SRAM obstruction or a routing blockage. M2, M4 and
+M6 are judged at the cuts, and M3, M5 and M7 in the middle channel, across
+a line at half the height of the north row.
+
+The check fails when a layer of any region, or of the middle channel,
+carries more wires than it has free tracks. It also fails when the database
+has no routes or a net of two or more pins has none. The estimates of this
+section and of L1 bus are printed beside the measured rows but judge
+nothing. Note that the usable estimates also take off the router's
+adjustment of 0.25, so a share above 75% on a global route is past the
+router's derated capacity. Because the count covers
+a whole region, it does not show overflow that is local to a few gcells,
+which the router's congestion report lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make check-spine``
+     - the check on ``final.odb`` of the top
+   * - ``make check-spine-global``
+     - the check on ``10_global_route.odb`` of the top
+   * - ``make test-spine``
+     - the check on wrong inputs, and on copies of the placed top with
+       made-up wires whose count it must match exactly
+
+``SPINE_TRACK_SHARE`` lowers the limit to a share of the free tracks. The
+test uses it to see the check fail, and a sign-off run leaves it unset.
+
+The figures below are from a trial global route of the placed top, not
+from the flow. It ran ``global_route`` on M2 to M7 with the layer
+adjustment of 0.25, ten congestion iterations and no clock tree, so ``clk``
+was routed as a signal net. It ended with 39,124 gcell edges over capacity
+(19,358 on M4 and 14,721 on M6).
+
+.. list-table:: Wires at each cut, trial global route
+   :header-rows: 1
+
+   * - Cut
+     - All layers
+     - Estimate
+     - M6 over the macro row (of 1,114 free)
+     - Busiest row
+   * - W
+     - 329
+     - 353
+     - 101
+     - North band, M2, 39%
+   * - 0 | 1
+     - 1,261
+     - 1,834
+     - 399
+     - North band, M4, 52%
+   * - 1 | 2
+     - 2,749
+     - 2,020
+     - 712
+     - North band, M2, 67%
+   * - 2 | 3
+     - 1,279
+     - 1,954
+     - 380
+     - North band, M4, 52%
+   * - E
+     - 127
+     - 461
+     - 29
+     - South band, M2, 17%
+
+The centre cut carries more wires than estimated, but only 1,205 of them on
+M6. It runs through a channel of standard cells, where M2 and M4 are free,
+whereas a wire that crosses a whole segment must pass over the macros on
+M6. The tiles are 88.6 um high rather than 62 um, so a tile row offers
+about 1,170 free M6 tracks at a cut (830 estimated) and uses at most 18% of
+them. The macro row offers 1,114 (1,125 estimated), and the centre cut
+uses 64% of them. In the middle channel the trial route put 36 wires on
+208 free M5 tracks and 1 on 162 free M7 tracks, against the 250 and 187
+tracks of L1 bus before straps.
+
 L1 bus
 ------
 
