@@ -168,6 +168,51 @@ scan output to the top's ``scan_out`` ports on the west edge (-123.3 ps for
 ``scan_out[3]`` from tile 3 at the east end), a path that only shift mode
 uses but that the functional port budget covers.
 
+Spine track budget
+------------------
+
+A trial global route of the placed top (before its clock tree, with 10
+congestion iterations and congestion allowed, so ``clk`` was routed as a
+plain net) was read by the new track-budget check (``make check-spine-global``
+on a routed top). Over whole regions every cut stays within its tracks, but
+the centre cut carries more wires than the budget estimated and the route
+ends congested in hot spots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Wires, all layers
+     - Estimate
+     - M6 over the macro row (1,114 free tracks)
+   * - W
+     - 329
+     - 353
+     - 101
+   * - 0 | 1
+     - 1,261
+     - 1,834
+     - 399
+   * - 1 | 2
+     - 2,749
+     - 2,020
+     - 712
+   * - 2 | 3
+     - 1,279
+     - 1,954
+     - 380
+   * - E
+     - 127
+     - 461
+     - 29
+
+The route ended with 39,124 gcell edges over capacity (19,358 on M4 and
+14,721 on M6), so finding B1 of the design review stands open: the top's
+global route is not yet free of overflow. The middle channel carries 36
+wires on its 208 free M5 tracks and 1 on 162 free M7 tracks (finding B4
+holds). A global route with the trial clock tree had still not ended its
+congestion iterations after 45 minutes.
+
 Not run
 -------
 
@@ -176,4 +221,15 @@ Not run
 - The top's clock tree and routing on the routed tile's views, its GDS and
   its ``signoff run``.
 - The scan flush, flat timing and floorplan checks on final netlists, and
-  the spine track budget on a routed top.
+  the spine track budget on the flow's own global route of the top.
+
+Next
+----
+
+The tile's global route leaves M2 at 55% and M5 at 5% of their resources,
+and its detailed routing spends most of its time on M2 and M3 end-of-line
+rules. The next pass should shift demand up (layer adjustments of about
+0.5 on M2 and 0.1 on M5, judged at global route) and route on 8 pinned
+threads, then finish the tile, write its views and run the top's clock
+tree on them. The top's overflow on M4 and M6 in the spine comes next, from
+the congestion map of the flow's own global route.

@@ -38,6 +38,7 @@ it.
 | Insertion delay, skew | 595 ps, 100 ps | tile flops at 605.4 ps in the trial tree (open); flat check not run | `runs/first_pass.rst` |
 | SLVT share | at most 35% | tile 7.2%, top 8.8% | `make check-floorplan`, `check-floorplan-top` |
 | Static IR drop | 3% (1% tile, 2% top) | not measured yet | |
+| Top global route | no overflow | 39,124 gcell edges over capacity in a trial route (open) | `runs/first_pass.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Scan | every flop in a chain, lockups at domain changes | 4 and 16 chains, 1 lockup latch; flush passes on the placed netlists | `runs/first_pass.rst` |
 
@@ -65,7 +66,8 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The tile's detailed routing ran too slowly to finish in this pass, so
   neither level has GDS, hand-off views or a whole `signoff run` yet.
 - The top's clock tree and routing on the routed tile's views; its trial
-  tree missed setup by 190 ps on the lanes into the tiles.
+  tree missed setup by 190 ps on the lanes into the tiles, and a trial
+  global route overflowed on M4 and M6 in the spine (review finding B1).
 - Insertion delay at the tile flops is about 10 ps over its 595 ps limit in
   the trial tree.
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
