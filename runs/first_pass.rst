@@ -228,8 +228,41 @@ Next
 
 The tile's global route leaves M2 at 55% and M5 at 5% of their resources,
 and its detailed routing spends most of its time on M2 and M3 end-of-line
-rules. The next pass should shift demand up (layer adjustments of about
-0.5 on M2 and 0.1 on M5, judged at global route) and route on 8 pinned
-threads, then finish the tile, write its views and run the top's clock
-tree on them. The top's overflow on M4 and M6 in the spine comes next, from
+rules. A trial global route of the tile's clock-tree database with layer
+adjustments of 0.5, 0.35, 0.25 and 0.1 on M2 to M5 (a scratch copy of the
+stage, not kept) moved demand up without overflow, at the cost of 20 ps of
+slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - M2 demand
+     - M3
+     - M4
+     - M5
+     - Overflow
+     - Wire (um)
+     - WNS at SS (ps)
+   * - 0.25 on every layer (committed)
+     - 144,656
+     - 153,990
+     - 92,817
+     - 14,086
+     - 0
+     - 317,641
+     - +22.8
+   * - 0.5, 0.35, 0.25, 0.1
+     - 111,951
+     - 147,999
+     - 123,330
+     - 27,127
+     - 0
+     - 321,462
+     - +2.6
+
+The next pass should route the tile with such adjustments on 8 pinned
+threads, then finish the tile, write its views and run the top's clock tree
+on them. During this pass the committed tile's second detailed-routing
+iteration brought the violations down to 10,738 at 60% of its work. The top's overflow on M4 and M6 in the spine comes next, from
 the congestion map of the flow's own global route.
