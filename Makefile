@@ -12,7 +12,7 @@ PYTHON := python3
 # Threads a run may use; fixed so that a run repeats exactly
 # Detailed routing takes more, as the longest stage of each level.
 NUM_CORES := 4
-ROUTE_CORES := 8
+ROUTE_CORES := 12
 
 # Design file lists
 TILE_JSON ?= designs/rtu_tile.json

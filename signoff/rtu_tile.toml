@@ -38,6 +38,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and their chains are stitched after global placement"
 
+# Fields that the formats leave zero or unused
+[[allow]]
+what = "constant_output"
+names = ["req_ray[4]"]
+reason = "ray fields are five bits wide on every interface, and a tile holds 16 rays, so bit 4 of the ray that it requests for is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["stk_wdata[60]", "stk_wdata[61]", "stk_wdata[62]", "stk_wdata[63]"]
+reason = "bits 63:60 of a stack entry are zero (Specification, stack entry)"
+
+[[allow]]
+what = "unread_input"
+names = ["stk_rdata[60]", "stk_rdata[61]", "stk_rdata[62]", "stk_rdata[63]"]
+reason = "bits 63:60 of a stack entry are zero and carry no field (Specification, stack entry)"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_data[120]", "xbar_data[121]", "xbar_data[122]", "xbar_data[123]", "xbar_data[124]", "xbar_data[125]", "xbar_data[126]", "xbar_data[127]"]
+reason = "bits 127:120 of every node beat are zero (Specification, node format)"
+
 # SRAMs of the top, for the top's bench in which the tile is tested
 [[macro]]
 name = "fakeram_256x64"
