@@ -309,15 +309,17 @@ endef
 
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/common/global_route.tcl,cts,$(TOP)/9_cts.odb))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,global_route,$(TOP)/10_global_route.odb,,$(ROUTE_CORES)))
+$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,route_repair,$(TOP)/10_route_repair.odb,,$(ROUTE_CORES)))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_route,$(TOP)/11_detail_route.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
 
-.PHONY: top-cts top-global-route top-detail-route top-final top-gds
+.PHONY: top-cts top-global-route top-route-repair top-detail-route top-final top-gds
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
+top-route-repair: $(TOP)/10_route_repair.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds

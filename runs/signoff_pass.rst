@@ -105,3 +105,89 @@ up their leaves of the clock tree. The overloaded upper nets took back most
 of the gain (the register above was clocked only 15 ps earlier), and the
 tile's tree then needed 6,154 hold buffers instead of 4,966, so the change
 was not taken.
+
+With the routed views the top's lanes into the tiles are no longer its
+worst paths (below).
+
+Top clock tree and routing
+--------------------------
+
+The top's clock-tree stage read the routed tile's views, whose clock pin
+carries 227.0 ps of latency inside the tile at SS::
+
+   Hung 20 SRAM clock pins on the register tree
+   Built a tree for 8 tile clock pins
+   Tile flops: pins 267.0 ps + 227.0 ps inside = 493.9 ps at SS
+   Register means: clk 487.8 ps, axi_clk 497.3 ps at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``rtu``)
+     - Cells
+     - WNS at SS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Mean clk arrival, SS / FF (ps)
+   * - Detailed placement
+     - 32,341
+     - +0.2
+     - 0
+     - -11.4 (ideal clocks)
+     -
+   * - Clock tree
+     - 35,297
+     - -280.2
+     - -1.4
+     - +4.8
+     - 513.9 / 344.0
+   * - Global route
+     - 36,289
+     - -885.3
+     - -12.2
+     - -10.8
+     - 533.3 / 357.9
+   * - Route repair
+     - 37,514
+     - -185.1
+     - -2.8
+     - -16.2
+     - 532.4 / 357.1
+
+The global route ended without overflow after 12 extra congestion
+iterations::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2284084        413860           18.12%             0 /  0 /  0
+   M3             2726392        389438           14.28%             0 /  0 /  0
+   M4             2397811        412991           17.22%             0 /  0 /  0
+   M5             2486954        443442           17.83%             0 /  0 /  0
+   M6             2852378        582255           20.41%             0 /  0 /  0
+   M7             4156950        166517            4.01%             0 /  0 /  0
+
+Its timing repair, which runs on global-route parasitics, reported
+-194.2 ps when it ended, but the stage's final report read -885.3 ps. The
+repair had removed 339 buffers, and once the merged nets were routed,
+lanes and scan links ran 300 to 450 um behind a single buffer. One scan
+link from ``scan_in[3]`` went from a BUFx24 straight to a flop's SI pin
+450 um away, with a slew of 2,558 ps there. The clock-tree stage already
+splits long wires again after its own repair for the same reason.
+
+A new top stage, ``route_repair`` (``flow/rtu/route_repair.tcl``), now runs
+between global and detailed routing. Inside an incremental route it splits
+wires over 150 um, repairs timing without removing buffers, and repairs
+hold. It brought the top back to -185.1 ps. The tile's global-route stage
+has the same sequence, but its nets are short, and changing the shared
+script would have meant routing the tile again.
+
+The worst paths after the repair start at ``scan_in`` ports on the west
+edge and end on the SI pin of the first top flop of a chain, up to 600 um
+away (``scan_in[15]`` to ``u_fill.response_data[122]``, -185.1 ps), or run
+from a tile's last scan flop to a ``scan_out`` port (-280.2 ps after the
+tree). Both are timed in functional mode against the 400 ps port budget.
+The stitcher picks each chain's top segment by the tile pin where the
+segment ends, and not by the port where it starts.
+
+``make check-spine-global`` on this route passes. The centre cut carries
+2,459 wires against the estimate's 2,020, and the middle channel 14 wires on
+M3, 5 on M5 and none on M7.
