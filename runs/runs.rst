@@ -100,3 +100,21 @@ and fill.
      - not run
      - not run
      - 35,378 cells
+   * - ``signoff_pass``
+     - rtu_tile
+     - GDS, views, whole ``signoff run``
+     - +18.9 (sign-off)
+     - 0
+     - +5.3 ps (sign-off)
+     - none
+     - 0 after 7 router iterations (2 h 27 min on 12 threads); sign-off DRC passes
+     - 40,413 synthesised cells, 7,124 um2 of cells, die 129.6 x 88.6 um
+   * - ``signoff_pass``
+     - rtu
+     - route repair; detailed route unfinished
+     - -185.1
+     - -2,758
+     - -16.2 ps
+     - none
+     - 32,119 after router iteration 0
+     - 37,514 cells, die 609.6 x 317.5 um

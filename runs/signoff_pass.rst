@@ -191,3 +191,37 @@ segment ends, and not by the port where it starts.
 ``make check-spine-global`` on this route passes. The centre cut carries
 2,459 wires against the estimate's 2,020, and the middle channel 14 wires on
 M3, 5 on M5 and none on M7.
+
+Top detailed route
+~~~~~~~~~~~~~~~~~~
+
+The top's detailed route runs on 12 threads. Its first iteration took
+45 min 50 s and left 32,119 violations, nearly twice the tile's, most of
+them on M2 (8,205 end-of-line keep-outs and 3,546 shorts)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    401      0    549      0    330      0     60      0
+   EOL                  0   1805      0    490      0    309      0     53      0     75      0      3
+   Metal Spacing      209    741      0   1972      0    535      0    193      0    221      0      7
+   Recheck              5   1975      0   1320      0    664      0    411      0    149      0     11
+   Short                0   3546    144   1184     31    668     62    615     62   1282      8      6
+   eolKeepOut           0   8205      0   1592      0   1547      0    304      0    366      0      9
+
+The route had not finished when this record was written, so the top has
+no final database, GDS or views, and neither its whole ``signoff run`` nor
+the checks that need both levels routed (flat timing, insertion delay and
+skew, the drop split, the top's scan flush) have run.
+
+Scan enable repair
+------------------
+
+A scripted ECO stage on the routed tile (``flow/rtu_tile/eco.tcl``) buffers
+the scan enable without routing the tile again: it lifts the case analysis
+for one ``repair_design``, places the new buffers with every routed cell
+locked, and routes again only the nets that the new or resized cells sit
+on. In its first trial on the routed tile it inserted 163 buffers on two
+nets and routed 165 nets again. It is not yet part of the build, because
+it changes the tile's views, and the top's routing above runs on the
+present ones. The top's own scan enable (4,367 SE pins on one buffer) is to
+be buffered in its clock-tree stage, whose repair runs with the same case
+analysis lifted.
