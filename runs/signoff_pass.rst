@@ -207,21 +207,29 @@ them on M2 (8,205 end-of-line keep-outs and 3,546 shorts)::
    Short                0   3546    144   1184     31    668     62    615     62   1282      8      6
    eolKeepOut           0   8205      0   1592      0   1547      0    304      0    366      0      9
 
-The route had not finished when this record was written, so the top has
-no final database, GDS or views, and neither its whole ``signoff run`` nor
-the checks that need both levels routed (flat timing, insertion delay and
-skew, the drop split, the top's scan flush) have run.
+The second iteration had brought them to 15,901 at 70% of its work (1 h
+28 min into the stage) when the route was stopped: the scan-enable repair
+below changes the tile's views, so the top must be routed again on the new
+ones. The top therefore has no final database, GDS or views, and neither
+its whole ``signoff run`` nor the checks that need both levels routed (flat
+timing, insertion delay and skew, the drop split, the top's scan flush)
+have run.
 
 Scan enable repair
 ------------------
 
-A scripted ECO stage on the routed tile (``flow/rtu_tile/eco.tcl``) buffers
-the scan enable without routing the tile again: it lifts the case analysis
-for one ``repair_design``, places the new buffers with every routed cell
-locked, and routes again only the nets that the new or resized cells sit
-on. In its first trial on the routed tile it inserted 163 buffers on two
-nets and routed 165 nets again. It is not yet part of the build, because
-it changes the tile's views, and the top's routing above runs on the
-present ones. The top's own scan enable (4,367 SE pins on one buffer) is to
-be buffered in its clock-tree stage, whose repair runs with the same case
-analysis lifted.
+A scripted ECO stage for the routed tile (``flow/rtu_tile/eco.tcl``) was
+tried as the way to buffer the scan enable without routing the tile again.
+It lifts the case analysis for one ``repair_design``, places the new
+buffers with every routed cell locked, and routes again only the nets that
+the new or resized cells sit on. On the routed tile it inserted 163 buffers
+on two nets and marked 165 nets for routing, but the detailed router's
+first iteration then counted 1,089,001 violations at 80% of its work,
+against none at 20%, and the stage was stopped. The cause is not found, so
+the stage is not part of the build, and the tile's views are those of its
+routed database.
+
+The top's clock-tree stage now lifts the case analysis for its first
+``repair_design``, so that the top's ``scan_en`` (4,367 SE pins on one
+buffer) is buffered with the other nets. That change has not yet run
+through the top's routing.

@@ -131,7 +131,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# Buffer the scan enable with the rest
+# Both modes hold scan_en constant, so repair_design would leave its 4,367
+# SE pins on the one port buffer. The case analysis is lifted for this
+# repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Split long wires again

@@ -13,8 +13,9 @@ The RTL of both levels is frozen. The tile is routed, streamed to GDS and
 has its hand-off views, and `signoff run` has run whole on it: every check
 passes but `electrical`, where the scan enable drives all of the tile's
 9,254 SE pins from one buffer. The top has its clock tree and global route
-on the routed tile's views and is being routed in detail; it misses setup
-on scan paths timed in functional mode. Neither level is signed off.
+on the routed tile's views; its detailed route was stopped in its second
+iteration, and it misses setup on scan paths timed in functional mode.
+Neither level is signed off.
 
 ## Targets and results
 
@@ -77,9 +78,12 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The tile's scan enable is one unbuffered net (a slew near 400 ns at
   sign-off), because both modes hold it constant and no repair saw it. The
   top's has the same fault.
-- The top's detailed route, GDS and views, its whole `signoff run`, and
-  the checks that need both levels routed: flat timing, insertion delay and
-  skew, the drop split and the scan flush of the top.
+- The top's detailed route (stopped in its second iteration), GDS and
+  views, its whole `signoff run`, and the checks that need both levels
+  routed: flat timing, insertion delay and skew, the drop split and the
+  scan flush of the top. The top's clock-tree stage has since changed to
+  buffer its scan enable, so the top's figures above come from commit
+  `3eadc84` and the top reruns from its clock tree.
 - The top misses setup on scan links from `scan_in` ports and on tile scan
   outputs to `scan_out` ports, both timed in functional mode.
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
