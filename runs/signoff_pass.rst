@@ -225,9 +225,12 @@ buffers with every routed cell locked, and routes again only the nets that
 the new or resized cells sit on. On the routed tile it inserted 163 buffers
 on two nets and marked 165 nets for routing, but the detailed router's
 first iteration then counted 1,089,001 violations at 80% of its work,
-against none at 20%, and the stage was stopped. The cause is not found, so
-the stage is not part of the build, and the tile's views are those of its
-routed database.
+against none at 20%, and the stage was stopped. Its track assignment had
+taken all 361,977 wires of the tile and not only the 165 nets, so the
+router was laying every net again over the wires already there. The stage
+is therefore not part of the build, and the tile's views are those of its
+routed database. The global-placement stage can buffer the net instead (the
+trial above), at the cost of routing the tile again.
 
 The top's clock-tree stage now lifts the case analysis for its first
 ``repair_design``, so that the top's ``scan_en`` (4,367 SE pins on one
