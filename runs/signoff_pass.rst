@@ -234,5 +234,8 @@ trial above), at the cost of routing the tile again.
 
 The top's clock-tree stage now lifts the case analysis for its first
 ``repair_design``, so that the top's ``scan_en`` (4,367 SE pins on one
-buffer) is buffered with the other nets. That change has not yet run
-through the top's routing.
+buffer) is buffered with the other nets. The stage, run again on the same
+tile views, now drives the top's SE pins from 100 nets of at most 70 pins
+each, with 35,396 cells instead of 35,297 and the same -280.2 ps at SS
+(hold +4.7 ps at FF). The change has not yet run through the top's
+routing.
