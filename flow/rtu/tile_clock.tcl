@@ -7,13 +7,21 @@
 # route-repair stage the worst path into a tile read -61.5 ps and the worst
 # out of one +58.7 ps. Stages of the balance buffer go in at the root of
 # the tile tree while the paths into the tiles are worse than those out of
-# them by more than two stages' delay, and setup and hold are repaired
+# them by more than two stages' delay; setup and hold are then repaired
 # again.
 #
-# Not yet in the build: on the route-repair database its loop added two
+# The repair runs in a session of its own, as the route-repair stage's
+# script on this stage's database: in the same session as the loop,
+# repair_timing stopped with EST-0104 (inconsistent parasitics state) even
+# after the wires were estimated and the constraints read again. The
+# estimator refuses when it still holds nets as changed, which the loop's
+# edits of the tile clock net presumably leave; this was not traced
+# further.
+#
+# Not yet in the build. On the route-repair database the loop added two
 # stages (-61.5, -38.6, -17.5 ps into the tiles; +58.7, +32.6, +8.9 ps out
-# of them), and the incremental route that starts the repair after it then
-# stopped with EST-0104 (inconsistent parasitics state).
+# of them), and the repair after it ended at -17.6 ps WNS, -17.9 ps TNS at
+# SS and +5.0 ps hold at FF, with 36,334 cells, on one thread.
 
 source flow/common/open.tcl
 open_stage {slow fast} 1
@@ -61,12 +69,6 @@ while {1} {
   estimate_parasitics -global_routing
 }
 
-# Repair again
-global_route -start_incremental
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
-repair_hold $hold_margin
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 global_connect
 
