@@ -300,6 +300,7 @@ TOP_ROUTED_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_SETTINGS=flow/rtu/settings.tcl FLOW_SDC=constraints/rtu.func.sdc \
   FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/views/rtu_tile.lef" \
   FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
+  FLOW_MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE)/views/rtu_tile_typical.lib" \
   FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
 
 # top_routed_stage(name, file, script, previous name, previous output, other inputs, threads)
@@ -319,13 +320,27 @@ $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_rout
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
 
-.PHONY: top-cts top-global-route top-route-repair top-detail-route top-final top-gds
+# Top views for the level above, from the routed top
+# As at the tile, each Liberty corner is written in a session of its own.
+TOP_ROUTED_VIEWS := $(TOP)/views/rtu.lef $(TOP)/views/rtu_slow.lib \
+  $(TOP)/views/rtu_typical.lib $(TOP)/views/rtu_fast.lib
+$(TOP)/keys/views.key: $(TOP)/keys/final.key FORCE
+	$(call stamp,$< flow/common/abstract.tcl $(TOP_LAYOUT))
+$(TOP)/views/rtu.lef: $(TOP)/keys/views.key $(TOP)/final.odb
+	@mkdir -p $(@D)
+	$(call openroad_stage,rtu,views_lef,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=lef)
+$(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIEWS)
+	@mkdir -p $(@D)
+	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
+
+.PHONY: top-cts top-global-route top-route-repair top-detail-route top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+top-views: $(TOP_ROUTED_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -465,7 +480,7 @@ early-top: $(TOP)/1_synth.v
 # and the target fails if any of them failed.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 SIGNOFF_STEPS := signoff-tile signoff-top signoff-checks
-signoff: $(TILE)/final.gds $(TOP)/final.gds $(TILE_ROUTED_VIEWS)
+signoff: $(TILE)/final.gds $(TOP)/final.gds $(TILE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS)
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; exit $$status
