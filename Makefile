@@ -315,7 +315,8 @@ $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
 $(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
 $(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,route_repair,$(TOP)/10_route_repair.odb,,$(TOP_ROUTE_CORES)))
-$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,detail_route,$(TOP)/11_detail_route.odb))
+$(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb))
+$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,names,$(TOP)/11_names.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)

@@ -58,7 +58,7 @@ while {1} {
   incr stages
   global_route -start_incremental
   set net [$root_input getNet]
-  set delayed [odb::dbNet_create [block] tile_clock_delay_$stages]
+  set delayed [odb::dbNet_create [block] tile_clock_delayed_$stages]
   $delayed setSigType CLOCK
   place_buffer $balance_buffer tile_clock_delay_$stages $net $delayed \
     [list [expr {$root_x - 2000 * $stages}] $root_y]
