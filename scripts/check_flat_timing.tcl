@@ -87,11 +87,13 @@ if {![sta::network_is_linked]} {
   fail "$::env(FLOW_TOP) did not link: a module is missing from the netlists"
   finish
 }
-set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block" *] {get_full_name $cell}]]
-if {[llength $tiles] != [dict get $targets blocks]} {
-  fail "[llength $tiles] instances of $block, not [dict get $targets blocks]"
+# The constraints, read later at global scope, set a variable 'tiles' of
+# their own, so the tiles' names are kept under another one.
+set tile_names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block" *] {get_full_name $cell}]]
+if {[llength $tile_names] != [dict get $targets blocks]} {
+  fail "[llength $tile_names] instances of $block, not [dict get $targets blocks]"
 }
-foreach tile $tiles {
+foreach tile $tile_names {
   if {![get_property [get_cells $tile] is_hierarchical]} {
     fail "$tile is linked to a library cell, not to the netlist of $block"
   }
@@ -99,7 +101,7 @@ foreach tile $tiles {
 if {$failures} {
   finish
 }
-puts "Linked [llength [get_cells -hierarchical *]] instances, [llength $tiles] of them tiles"
+puts "Linked [llength [get_cells -hierarchical *]] instances, [llength $tile_names] of them tiles"
 
 # Read the parasitics, the top's and one copy for each tile
 # A SPEF file may name a hierarchy divider other than /, and its names
@@ -115,9 +117,9 @@ proc read_parasitics {spef args} {
   read_spef {*}$args $spef
   sta::set_path_divider /
 }
-puts "Reading the parasitics of the top and of [llength $tiles] tiles"
+puts "Reading the parasitics of the top and of [llength $tile_names] tiles"
 read_parasitics $top_spef
-foreach tile $tiles {
+foreach tile $tile_names {
   read_parasitics $block_spef -path $tile
 }
 
@@ -222,6 +224,10 @@ if {$ideal} {
   }
   puts "Measuring the clock arrival at [dict size $sinks] sinks"
 
+  # A sink on the falling edge counts from the time of that edge in the
+  # clock's waveform, or its latency would read half a period late.
+  set fall_time [sta::time_sta_ui [lindex [[get_clocks $clock_name] waveform] 1]]
+
   # Take the midpoint of early and late arrival of the active edge, which
   # is the arrival without the 5% derates.
   set measured {}
@@ -245,8 +251,12 @@ if {$ideal} {
       lappend unclocked $name
       continue
     }
+    if {$edge eq "fall"} {
+      set early [expr {$early - $fall_time}]
+      set late [expr {$late - $fall_time}]
+    }
     set owner [lindex [split $name /] 0]
-    if {$owner ni $tiles} {
+    if {$owner ni $tile_names} {
       set owner top
     }
     lappend measured [list $name $owner [kind_of $cell] $early $late [expr {($early + $late) / 2}]]
@@ -277,7 +287,7 @@ if {$ideal} {
   puts ""
   puts "$clock_name insertion delay at $kit (ps)"
   puts [format "  %-20s %7s %8s %8s %8s  %s" Group Sinks Min Mean Max Kinds]
-  foreach group [concat top $tiles] {
+  foreach group [concat top $tile_names] {
     if {![dict exists $groups $group]} {
       fail "no sink of $clock_name in $group"
       continue
@@ -360,7 +370,7 @@ puts ""
 puts "Finding the worst paths of each tile"
 puts "Tile paths at $kit, $check slack (ps)"
 puts [format "  %-20s %-14s %9s  %s" Tile Path Slack "Startpoint -> endpoint"]
-foreach tile $tiles {
+foreach tile $tile_names {
   set worst_crossbar {}
   set worst_pop {}
   dict for {path selection} [tile_paths $tile] {
@@ -397,7 +407,7 @@ foreach tile $tiles {
 puts ""
 puts "Tiles at $kit: worst $check slack and insertion delay (ps)"
 puts [format "  %-20s %-24s %-24s %8s %8s %8s" Tile Crossbar "Pop loop" Min Mean Max]
-foreach tile $tiles {
+foreach tile $tile_names {
   lassign [dict get $tile_worst $tile] crossbar pop
   set cells {}
   foreach worst [list $crossbar $pop] {
