@@ -314,7 +314,9 @@ endef
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
 $(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,route_repair,$(TOP)/10_route_repair.odb,,$(TOP_ROUTE_CORES)))
+$(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
+$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb,,$(TOP_ROUTE_CORES)))
 $(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,names,$(TOP)/11_names.odb))
 
@@ -334,10 +336,12 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-detail-route top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-detail-route top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
+top-tile-clock: $(TOP)/10_tile_clock.odb
+top-clock-repair: $(TOP)/10_clock_repair.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds

@@ -18,10 +18,10 @@
 # edits of the tile clock net presumably leave; this was not traced
 # further.
 #
-# Not yet in the build. On the route-repair database the loop added two
-# stages (-61.5, -38.6, -17.5 ps into the tiles; +58.7, +32.6, +8.9 ps out
-# of them), and the repair after it ended at -17.6 ps WNS, -17.9 ps TNS at
-# SS and +5.0 ps hold at FF, with 36,334 cells, on one thread.
+# In a trial on the route-repair database the loop added two stages
+# (-61.5, -38.6, -17.5 ps into the tiles; +58.7, +32.6, +8.9 ps out of
+# them), and the repair after it ended at -17.6 ps WNS, -17.9 ps TNS at SS
+# and +5.0 ps hold at FF, with 36,334 cells, on one thread each.
 
 source flow/common/open.tcl
 open_stage {slow fast} 1
