@@ -154,3 +154,12 @@ and fill.
      - none after 10 extra iterations (resistance-aware)
      - 19,719 after router iteration 1
      - 36,319 cells, die 609.6 x 317.5 um
+   * - ``top_detail_route``
+     - rtu
+     - detailed route of the route-repair database, stopped in router iteration 4
+     - -61.5 (global route); -108.2 flat on global-route estimates
+     - -1,255; -10,071 flat
+     - +4.9 ps (global route); -1.8 ps flat
+     - none (the route repair's global route)
+     - 10,964 after router iteration 3, 8,430 of them on M6 and its vias
+     - 36,319 cells, die 609.6 x 317.5 um

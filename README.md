@@ -13,8 +13,10 @@ The RTL of both levels is frozen. The tile is routed, streamed to GDS and
 has its hand-off views, and its whole `signoff run` passes (`SIGNOFF PASS
 rtu_tile`): the tile is signed off. The top is built again on the
 rebuilt tile through its clock tree, a resistance-aware global route
-without overflow and its repair on the routed wires. It has no finished
-detailed route, GDS or whole `signoff run` yet, so the RTU as a whole is
+without overflow and its repair on the routed wires. Its detailed route
+does not converge on that global route, which puts the east-west wires on
+M6 over the macro row (`runs/top_detail_route.rst`), so the top has no
+detailed route, GDS or whole `signoff run` yet, and the RTU as a whole is
 not signed off.
 
 ## Targets and results
@@ -22,7 +24,8 @@ not signed off.
 The tile's figures come from its whole `signoff run` on the build recorded
 in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`); the top's come
 from its flow stages in `runs/top_route.rst` (stage keys of commit
-`cb26a02` up to the clock tree and of `c483e2d` from the global route on),
+`cb26a02` up to the clock tree and of `c483e2d` from the global route on)
+and from trials on those databases in `runs/top_detail_route.rst`,
 except where the last column names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
@@ -30,8 +33,8 @@ parasitics.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/scan_rebuild.rst` |
-| Core clock, top | 1.0 GHz | -61.5 ps WNS, -1,254.8 ps TNS at SS after route repair, on global-route parasitics; worst paths from SRAM reads through the crossbar into the tiles (open) | `runs/top_route.rst` |
-| Hold at FF | met | tile +4.0 ps (sign-off); top +4.9 ps after route repair, global-route parasitics (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst` |
+| Core clock, top | 1.0 GHz | -61.5 ps WNS, -1,254.8 ps TNS at SS after route repair, on global-route parasitics; worst paths from SRAM reads through the crossbar into the tiles; flat with the tiles' netlists on the same estimates -108.2 ps; -17.6 ps after the tile clock delay stage and a second repair, in a trial (open) | `runs/top_route.rst`, `runs/top_detail_route.rst` |
+| Hold at FF | met | tile +4.0 ps (sign-off); top +4.9 ps after route repair, global-route parasitics, and -1.8 ps flat on the same estimates (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst`, `runs/top_detail_route.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
 | Top size | about 17,000 cells | 32,543 placed, 36,319 after route repair (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst` |
@@ -39,11 +42,11 @@ parasitics.
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top on global-route wires: register clock pins 437.7 to 624.3 ps at SS (26 above 595 ps), tile pins 229.5 to 240.3 ps; flat check not run on a routed top (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top, flat on the route-repair netlist with global-route estimates: 330.9 to 623.9 ps at SS, skew 293.0 ps, with the SRAMs at 330.9 to 454.5 ps; not measured on a routed top (open) | `runs/scan_rebuild.rst`, `runs/top_detail_route.rst` |
 | SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed | `make check-floorplan`, `check-floorplan-top` |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top not measured (open) | `runs/scan_rebuild.rst` |
 | Power | | tile 16.68 mW on the sustained workload at TT | `runs/scan_rebuild.rst` |
-| Top global route | no overflow | none after 10 extra congestion iterations (resistance-aware, 37 min); spine track check passes on it | `runs/top_route.rst` |
+| Top global route | no overflow | none after 10 extra congestion iterations (resistance-aware, 37 min); spine track check passes on it; but 18,373 M6 gcells over the macro row hold more guides than free tracks, and the detailed route on it stalls on M6 (open) | `runs/top_route.rst`, `runs/top_detail_route.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Mutants | 85% (70% in control logic) | top 93.3% (90%), tile 96.7% (95%); tile from the top's bench alone 86.7% (80%) | `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush and scan-path proof pass on the rebuilt tile's final netlist | `runs/scan_rebuild.rst` |
@@ -79,14 +82,28 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The top: its detailed route, GDS and views on the rebuilt tile, its whole
   `signoff run`, and the checks that need both levels routed (flat timing,
   insertion delay and skew, the drop split and the top's scan flush). Its
-  detailed route (14 threads) had 19,719 violations after its second router
-  iteration and was stopped (`runs/top_route.rst`). Before it, the top's
-  setup on the routed wires is -61.5 ps, on paths into the tiles, whose
-  clock pins arrive about 30 ps earlier than the estimate that the register
-  trees were balanced to; paths out of the tiles have +58.7 ps. Two delay
-  stages at the tile tree's root take both to -17.5 and +8.9 ps; the stage
-  that adds them (`flow/rtu/tile_clock.tcl`) stops in its repair after
-  them (EST-0104) and is outside the build.
+  detailed route (14 threads) on the route-repair database was stopped in
+  its fifth iteration with 10,964 violations, 8,430 of them on M6 and its
+  vias, where shorts did not fall (3,883, 4,428, 4,679, 4,601): the global
+  route puts the east-west wires over the macro row, where M6 is the only
+  east-west layer, and none over the tile rows, whose M6 is free
+  (`runs/top_detail_route.rst`). Global routes that take M6 capacity from
+  the macro row are being tried.
+- The top's setup on the routed wires is -61.5 ps, on paths into the
+  tiles, whose clock pins arrive about 30 ps earlier than the estimate
+  that the register trees were balanced to. The tile clock delay stage
+  (`flow/rtu/tile_clock.tcl`) with a second repair reached -17.6 ps WNS
+  and +5.0 ps hold in a trial; both stages are now in the build before the
+  detailed route and have not run there.
+- Flat clock skew: 293.0 ps against 100 ps on global-route estimates, since
+  the SRAMs hang four levels up the register tree. With two levels the
+  SRAMs fall within the registers' spread at the clock-tree stage, and
+  that stage's WNS goes from -23.6 to -57.8 ps (a trial).
+- The top's netlist declared 41 names twice (nets named as the clock
+  buffers that drive them); a stage after the detailed route now renames
+  the nets, and the top's scan flush passes on the renamed route-repair
+  netlist. The flat timing check had two faults of its own on a routed
+  top, now fixed.
 - The top's chains now start and end on flops beside their ports, so that
   the functional-mode scan links are about 110 um long instead of up to
   600 um. This has run through the global route and its repair, not yet
@@ -114,7 +131,7 @@ signed off.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | lock, design, bench, coverage and mutant checks, model tests, the four-state reset check, the tile flow through global placement with its checks, and the early sign-off checks of both levels |
 | `make tile`, `make top` | synthesis through detailed placement of each level |
-| `make tile-gds tile-views`, `make top-gds` | clock tree, routing, final database and GDS of each level, and the tile's hand-off views |
+| `make tile-gds tile-views`, `make top-gds top-views` | clock tree, routing, final database, GDS and hand-off views of each level |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `python3 tests/model/runner.py` | tests of the reference model |
 | `python3 model/make_cases.py` | writes `tests/cases/` again |
