@@ -73,6 +73,27 @@ tile rows' M6 for none of them and reported no overflow, since its
 capacity counts tracks but not the via landings and line ends of a gcell
 where many nets change layers.
 
+The resistance-aware layer assignment of ``runs/top_route.rst`` made this
+worse. The detailed route of the sign-off pass (``runs/signoff_pass.rst``),
+on an earlier top with the plain assignment, counted 1,282 M6 shorts and
+366 M6 end-of-line keep-outs after its iteration 0; this route counted
+3,883 and 1,164. The same report on the global-route stage's own database,
+before the repair, and on a trial route of the clock-tree database with
+the plain assignment (``-resistance_aware`` and
+``-critical_nets_percentage`` left out)::
+
+                                          M6 full   M6 at 90%   M4 full   stage report, SS / FF
+   plain assignment (trial, 10 min 57 s)    1,731      1,928      1,347   WNS -242.2 ps, hold -86.5 ps
+   resistance-aware (10_global_route.odb)   6,477      7,668      1,071   WNS -65.9 ps, hold -26.4 ps
+   after the route repair                  18,373     19,589        863   WNS -61.5 ps, hold +4.9 ps
+
+Resistance-aware assignment nearly quadruples the full M6 gcells, and the
+route repair's incremental route of the nets that it changed (693 new
+buffers on 675 long wires, then the setup and hold repairs) triples them
+again. That incremental route prints nothing of its own, and whether it
+keeps the resistance-aware assignment and the congestion iterations of
+the full route was not checked.
+
 Net names in the netlist
 ------------------------
 
@@ -216,6 +237,25 @@ router's own table, against the build's route::
 The region adjustments at the centre left M6 as it was (v1 even shows
 slightly more), while those on M4 and M5 and the one across the whole
 row took effect; why was not traced. v1 and v3 were stopped. v2 and v4
-need more extra congestion iterations than the build's route (which
-ended after 10): after an hour v2 was in its 20th and v4 in its 18th,
-each of these taking several minutes.
+needed more extra congestion iterations than the build's route (which
+ended after 10), each taking several minutes: after 2 h 21 min, when they
+were stopped unfinished for the landing, v2 was in its 34th and v4 in its
+26th.
+
+Open
+----
+
+- The top's detailed route: the global route must leave M6 over the
+  macro row room for the detailed router, through its capacity there, the
+  layer assignment, or a full route after the repair instead of the
+  incremental one; none of these has been run to a detailed route.
+- The top's tile clock delay and second repair, now in the build before
+  the detailed route, have run only as trials.
+- Flat skew (293.0 ps against 100 ps) and the latest flat sink (623.9 ps
+  against 595 ps); hanging the SRAMs lower costs the SRAM read paths.
+- Flat timing into the tiles reads about 47 ps worse than the top's own
+  report on the tile's Liberty view; not traced.
+- The clock-tree stage still names nets as the buffers that drive them;
+  the names stage after the detailed route works round it.
+- The comment of the top's global-route stage still gives its route's
+  time as about 17 minutes (37 in fact).

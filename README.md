@@ -87,8 +87,12 @@ Open (each miss is listed in `signoff/pending` with its figure):
   vias, where shorts did not fall (3,883, 4,428, 4,679, 4,601): the global
   route puts the east-west wires over the macro row, where M6 is the only
   east-west layer, and none over the tile rows, whose M6 is free
-  (`runs/top_detail_route.rst`). Global routes that take M6 capacity from
-  the macro row are being tried.
+  (`runs/top_detail_route.rst`). The resistance-aware layer assignment
+  nearly quadruples the M6 gcells with more guides than tracks (6,477
+  against 1,731 with the plain one), and the route repair's incremental
+  route triples them again (18,373). Routes with less M6 capacity over the
+  macro row needed more than 26 extra congestion iterations and were
+  stopped unfinished.
 - The top's setup on the routed wires is -61.5 ps, on paths into the
   tiles, whose clock pins arrive about 30 ps earlier than the estimate
   that the register trees were balanced to. The tile clock delay stage
@@ -116,7 +120,7 @@ Open (each miss is listed in `signoff/pending` with its figure):
   112, tile 26 and 99 (`runs/mutants.rst`). From the top's bench alone, which
   is what counts at a release, the tile's mutant scores are 86.7% (bar 85%)
   and 80% in control logic (bar 70%).
-- CI takes about 47 minutes against an aim of 20.
+- CI takes about 44 minutes against an aim of 20 (fresh clone of `83431f7`).
 
 ## Using the repository
 
