@@ -86,13 +86,18 @@ the plain assignment (``-resistance_aware`` and
    plain assignment (trial, 10 min 57 s)    1,731      1,928      1,347   WNS -242.2 ps, hold -86.5 ps
    resistance-aware (10_global_route.odb)   6,477      7,668      1,071   WNS -65.9 ps, hold -26.4 ps
    after the route repair                  18,373     19,589        863   WNS -61.5 ps, hold +4.9 ps
+   route repair's netlist, routed again    6,066      7,228        984   WNS -52.8 ps, hold +1.0 ps
 
 Resistance-aware assignment nearly quadruples the full M6 gcells, and the
 route repair's incremental route of the nets that it changed (693 new
 buffers on 675 long wires, then the setup and hold repairs) triples them
 again. That incremental route prints nothing of its own, and whether it
 keeps the resistance-aware assignment and the congestion iterations of
-the full route was not checked.
+the full route was not checked. The last row is the global-route stage's
+own script run on the route-repair database, which routes every net again
+from the start (33 min 33 s, no overflow): the repaired netlist routed in
+full has a third of the full M6 gcells and better setup than after the
+incremental route, at 1.0 ps of hold.
 
 Net names in the netlist
 ------------------------
@@ -248,7 +253,8 @@ Open
 - The top's detailed route: the global route must leave M6 over the
   macro row room for the detailed router, through its capacity there, the
   layer assignment, or a full route after the repair instead of the
-  incremental one; none of these has been run to a detailed route.
+  incremental one (6,066 full M6 gcells against 18,373, -52.8 ps against
+  -61.5 ps, in a trial); none of these has been run to a detailed route.
 - The top's tile clock delay and second repair, now in the build before
   the detailed route, have run only as trials.
 - Flat skew (293.0 ps against 100 ps) and the latest flat sink (623.9 ps

@@ -90,9 +90,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   (`runs/top_detail_route.rst`). The resistance-aware layer assignment
   nearly quadruples the M6 gcells with more guides than tracks (6,477
   against 1,731 with the plain one), and the route repair's incremental
-  route triples them again (18,373). Routes with less M6 capacity over the
-  macro row needed more than 26 extra congestion iterations and were
-  stopped unfinished.
+  route triples them again (18,373); the repaired netlist routed again in
+  full has 6,066, with -52.8 ps WNS and +1.0 ps hold, in a trial. Routes
+  with less M6 capacity over the macro row needed more than 26 extra
+  congestion iterations and were stopped unfinished.
 - The top's setup on the routed wires is -61.5 ps, on paths into the
   tiles, whose clock pins arrive about 30 ps earlier than the estimate
   that the register trees were balanced to. The tile clock delay stage
