@@ -316,7 +316,15 @@ $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_
 $(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
 $(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb,,$(TOP_ROUTE_CORES)))
+# The repairs route what they change incrementally, and the router then
+# keeps the other nets where they lie: after the route repair, 18,373 M6
+# gcells over the macro row held more guides than free tracks, against
+# 6,477 after the global route, and the detailed route could not clear
+# its M6 shorts. The repaired netlist is therefore routed again in full,
+# with the global-route stage's own script (6,066 such gcells in a trial
+# on the route-repair database).
+$(eval $(call top_routed_stage,reroute,10_reroute.odb,flow/rtu/global_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,reroute,$(TOP)/10_reroute.odb,,$(TOP_ROUTE_CORES)))
 $(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,names,$(TOP)/11_names.odb))
 
@@ -336,12 +344,13 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-detail-route top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
 top-tile-clock: $(TOP)/10_tile_clock.odb
 top-clock-repair: $(TOP)/10_clock_repair.odb
+top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
