@@ -326,7 +326,16 @@ $(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_r
 $(eval $(call top_routed_stage,reroute,10_reroute.odb,flow/rtu/global_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb))
 $(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,reroute,$(TOP)/10_reroute.odb,,$(TOP_ROUTE_CORES)))
 $(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb))
-$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,names,$(TOP)/11_names.odb))
+# Threshold-voltage ECO on the extracted routes: the eco stage chooses the
+# swaps (its session's global router takes wires off the swapped cells'
+# nets), and eco_apply makes them on the renamed database, keeping every
+# wire.
+$(eval $(call top_routed_stage,eco,12_eco_swaps.txt,flow/rtu/eco.tcl,names,$(TOP)/11_names.odb))
+$(TOP)/keys/eco_apply.key: $(TOP)/keys/eco.key $(TILE)/keys/views.key FORCE
+	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_apply.tcl flow/rtu/route_settings.tcl $(TOP_LAYOUT))
+$(TOP)/12_eco.odb: $(TOP)/keys/eco_apply.key $(TOP)/11_names.odb $(TOP)/12_eco_swaps.txt $(TILE_ROUTED_VIEWS)
+	$(call openroad_stage,rtu,eco_apply,flow/rtu/eco_apply.tcl,$(TOP)/11_names.odb,$(TOP_ROUTED_ENV) FLOW_SWAPS=$(TOP)/12_eco_swaps.txt)
+$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_apply,$(TOP)/12_eco.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
@@ -344,7 +353,7 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
@@ -352,6 +361,7 @@ top-tile-clock: $(TOP)/10_tile_clock.odb
 top-clock-repair: $(TOP)/10_clock_repair.odb
 top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
+top-eco: $(TOP)/12_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_ROUTED_VIEWS)

@@ -163,3 +163,12 @@ and fill.
      - none (the route repair's global route)
      - 10,964 after router iteration 3, 8,430 of them on M6 and its vias
      - 36,319 cells, die 609.6 x 317.5 um
+   * - ``top_full_route``
+     - rtu
+     - tile clock delay, second repair, full reroute, detailed route, ECO, final, GDS, views; whole sign-off run
+     - -27.8 (reroute, global route); -76.4 sign-off before the ECO stage; 0.0 after it (extracted, flow)
+     - -360.5 (reroute); -996.6 sign-off before the ECO stage
+     - +3.4 ps (reroute); -19.8 ps sign-off at FF
+     - none (reroute, 10 extra iterations)
+     - 4 M4 spacing after 60 router iterations
+     - 36,334 cells, die 609.6 x 317.5 um

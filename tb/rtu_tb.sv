@@ -331,6 +331,20 @@ module rtu_tb;
     end
   end
 
+  // Assertions from the end of the first reset on
+  // The design's assertions hold for a state that a reset has set. Both
+  // reset synchronisers are plain flip-flops, so from a random start (as in
+  // gate-level simulation) the tiles can leave reset for the first cycles
+  // with random state, before the reset port's value has passed the
+  // synchronisers. The bench holds both reset ports low from time 0 and
+  // releases them after several edges, so the assertions are switched on
+  // when the core reset port first rises.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // ---------------------------------------------------------------------
   // Common functions
 

@@ -11,42 +11,46 @@ holds 20 SRAMs, the node crossbar and the external ports, on ASAP7 at 1.0 GHz
 
 The RTL of both levels is frozen. The tile is routed, streamed to GDS and
 has its hand-off views, and its whole `signoff run` passes (`SIGNOFF PASS
-rtu_tile`): the tile is signed off. The top is built again on the
-rebuilt tile through its clock tree, a resistance-aware global route
-without overflow and its repair on the routed wires. Its detailed route
-does not converge on that global route, which puts the east-west wires on
-M6 over the macro row (`runs/top_detail_route.rst`), so the top has no
-detailed route, GDS or whole `signoff run` yet, and the RTU as a whole is
-not signed off.
+rtu_tile`): the tile is signed off. The top is now routed in full, with a
+final database, GDS and views (`runs/top_full_route.rst`): its repaired
+netlist is routed again in full before the detailed route, which ended
+with four M4 spacing violations. Its first whole `signoff run` (on the
+final database without the ECO stage) fails on setup and hold, slew, port
+skew, drop, those four violations, the tile's LEF, and checks whose
+configuration or bench was wrong; these are listed in `signoff/pending` or
+fixed since. The RTU as a whole is not signed off.
 
 ## Targets and results
 
 The tile's figures come from its whole `signoff run` on the build recorded
-in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`); the top's come
-from its flow stages in `runs/top_route.rst` (stage keys of commit
-`cb26a02` up to the clock tree and of `c483e2d` from the global route on)
-and from trials on those databases in `runs/top_detail_route.rst`,
-except where the last column names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
+in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`). The top's come
+from its whole `signoff run` on the final database recorded in
+`runs/top_full_route.rst` (stage keys of `cb26a02` to the clock tree, of
+`c483e2d` for the global route and route repair, and of `4db6ae5` from the
+tile clock delay to the final database, without the ECO stage), from its
+flow stages and from trials recorded there, except where the last column
+names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/scan_rebuild.rst` |
-| Core clock, top | 1.0 GHz | -61.5 ps WNS, -1,254.8 ps TNS at SS after route repair, on global-route parasitics; worst paths from SRAM reads through the crossbar into the tiles; flat with the tiles' netlists on the same estimates -108.2 ps; -17.6 ps after the tile clock delay stage and a second repair, in a trial (open) | `runs/top_route.rst`, `runs/top_detail_route.rst` |
-| Hold at FF | met | tile +4.0 ps (sign-off); top +4.9 ps after route repair, global-route parasitics, and -1.8 ps flat on the same estimates (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst`, `runs/top_detail_route.rst` |
+| Core clock, top | 1.0 GHz | -76.4 ps WNS at SS at sign-off, 60 endpoints, on SRAM write data from the intake; the ECO stage's threshold-voltage swaps read 0.0 ps on the extracted wires (flow), not yet judged by a whole run; flat into the tiles on global-route estimates -81.0 ps (open) | `runs/top_full_route.rst` |
+| Hold at FF | met | tile +4.0 ps (sign-off); top -19.8 ps at FF in the functional mode and -57.3 ps at SS in the shift mode at sign-off; flat +2.4 ps on global-route estimates (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
-| Top size | about 17,000 cells | 32,543 placed, 36,319 after route repair (open) | `runs/scan_rebuild.rst`, `runs/top_route.rst` |
+| Top size | about 17,000 cells | 32,543 placed, 36,334 routed (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Tile utilization | 58% | 58.2% placed | `make check-floorplan` |
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top, flat on the route-repair netlist with global-route estimates: 330.9 to 623.9 ps at SS, skew 293.0 ps, with the SRAMs at 330.9 to 454.5 ps; not measured on a routed top (open) | `runs/scan_rebuild.rst`, `runs/top_detail_route.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off (its own registers): mean arrival 472.5 ps at SS, skew 183.8 ps, port skew 134.8 ps against 50; flat on global-route estimates of the rerouted netlist 620.9 ps latest, skew 291.4 ps; flat on the final top not run (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed | `make check-floorplan`, `check-floorplan-top` |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top not measured (open) | `runs/scan_rebuild.rst` |
-| Power | | tile 16.68 mW on the sustained workload at TT | `runs/scan_rebuild.rst` |
-| Top global route | no overflow | none after 10 extra congestion iterations (resistance-aware, 37 min); spine track check passes on it; but 18,373 M6 gcells over the macro row hold more guides than free tracks, and the detailed route on it stalls on M6 (open) | `runs/top_route.rst`, `runs/top_detail_route.rst` |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 2.134% VDD, 2.190% VSS at sign-off (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
+| Power | | tile 16.68 mW on the sustained workload at TT; top 271.6 mW, 251.5 mW of it in the tiles and SRAMs | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
+| Top global route | no overflow | none on the repaired netlist routed again in full (10 extra congestion iterations, 33.5 min); 4,522 M6 gcells over the macro row hold more guides than free tracks, against 18,373 after the incremental routes | `runs/top_full_route.rst` |
+| Top DRC and routing | clean | DRC deck passes on 391 of 1,952 windows, LVS passes; the detailed route left 4 M4 spacing violations, which sign-off's routing check counts (open) | `runs/top_full_route.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Mutants | 85% (70% in control logic) | top 93.3% (90%), tile 96.7% (95%); tile from the top's bench alone 86.7% (80%) | `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush and scan-path proof pass on the rebuilt tile's final netlist | `runs/scan_rebuild.rst` |
@@ -79,40 +83,45 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The top: its detailed route, GDS and views on the rebuilt tile, its whole
-  `signoff run`, and the checks that need both levels routed (flat timing,
-  insertion delay and skew, the drop split and the top's scan flush). Its
-  detailed route (14 threads) on the route-repair database was stopped in
-  its fifth iteration with 10,964 violations, 8,430 of them on M6 and its
-  vias, where shorts did not fall (3,883, 4,428, 4,679, 4,601): the global
-  route puts the east-west wires over the macro row, where M6 is the only
-  east-west layer, and none over the tile rows, whose M6 is free
-  (`runs/top_detail_route.rst`). The resistance-aware layer assignment
-  nearly quadruples the M6 gcells with more guides than tracks (6,477
-  against 1,731 with the plain one), and the route repair's incremental
-  route triples them again (18,373); the repaired netlist routed again in
-  full has 6,066, with -52.8 ps WNS and +1.0 ps hold, in a trial. Routes
-  with less M6 capacity over the macro row needed more than 26 extra
-  congestion iterations and were stopped unfinished.
-- The top's setup on the routed wires is -61.5 ps, on paths into the
-  tiles, whose clock pins arrive about 30 ps earlier than the estimate
-  that the register trees were balanced to. The tile clock delay stage
-  (`flow/rtu/tile_clock.tcl`) with a second repair reached -17.6 ps WNS
-  and +5.0 ps hold in a trial; both stages are now in the build before the
-  detailed route and have not run there.
-- Flat clock skew: 293.0 ps against 100 ps on global-route estimates, since
+- The top's first whole `signoff run` (`SIGNOFF FAIL rtu`, 17 checks
+  passed, DRC and LVS among them) fails on setup (-76.4 ps, SRAM write
+  data from the intake), hold (-19.8 ps at FF; -57.3 ps in the shift mode,
+  which the flow's repair never sees), 73 pins over the slew limit, port
+  skew (134.8 ps against 50), drop (2.19% against the top's 2%), the four
+  M4 spacing violations that the detailed route left between back-to-back
+  stack banks, the tile's LEF (the top kept the placement-stage abstract),
+  and the 16 tile scan inputs that scan stitching rewires (equiv and rtl,
+  where `[[inserted]]` takes top ports only: a `tool:` row), and `record`,
+  which needs a run with `--record` (`runs/top_full_route.rst`).
+- Fixed since that run, each checked by `signoff run --only` on the
+  same final database with a trial copy of the configuration that holds
+  these entries: the gate-level runs (the bench now switches assertions on
+  when the core reset port first rises, since the top's reset synchronisers
+  leave the tiles' state random for their first edges: 24 of 24 pass),
+  and the structure and crossings entries for the interface's constant and
+  unused bits and the tile's five tied outputs (both pass). The tile's own
+  whole run predates the bench change.
+- The ECO stage (`flow/rtu/eco.tcl`, `eco_apply.tcl`) swaps 81 cells to a
+  faster flavour of the same cell on the routed top and reads 0.0 ps setup
+  on the extracted wires; no whole run has judged it yet. A repair with
+  buffers on the routed top made the detailed router route the whole top
+  again, so hold, slew and the four spacing violations wait for a
+  detailed-route ECO that keeps the other wires, or for a rebuild that
+  reaches the detailed route with them met.
+- Flat timing into the tiles reads about 50 to 80 ps worse than on the
+  tile's Liberty view: the view's setup and hold are scalars computed at
+  the port driver's slew, and lanes reach the tile pins with up to 450 ps
+  of slew into the tile's input delay cells. The view needs a slew limit
+  on its inputs; the flat check, the top's scan flush and the drop split
+  have not run on the final top.
+- Flat clock skew: 291.4 ps against 100 ps on global-route estimates, since
   the SRAMs hang four levels up the register tree. With two levels the
   SRAMs fall within the registers' spread at the clock-tree stage, and
   that stage's WNS goes from -23.6 to -57.8 ps (a trial).
-- The top's netlist declared 41 names twice (nets named as the clock
-  buffers that drive them); a stage after the detailed route now renames
-  the nets, and the top's scan flush passes on the renamed route-repair
-  netlist. The flat timing check had two faults of its own on a routed
-  top, now fixed.
-- The top's chains now start and end on flops beside their ports, so that
-  the functional-mode scan links are about 110 um long instead of up to
-  600 um. This has run through the global route and its repair, not yet
-  through detailed routing or sign-off.
+- The top's database names 41 nets as the clock buffers that drive them
+  until the names stage after the detailed route; the detailed-route
+  stage's own report therefore reads the tile clock tree without wires
+  (-183.6 ps), and the stage belongs just after the clock tree.
 - The rebuilt tile meets setup by 0.3 ps and hold by 4.0 ps at sign-off,
   which leaves no margin for the flat timing of the top.
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
