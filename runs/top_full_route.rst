@@ -387,3 +387,41 @@ shaped it:
   The reports of the first attempts (+1.3 ps setup, -48.8 and -44.7 ps
   hold) were read on databases whose swapped cells' nets had lost their
   wires, and say nothing about the swaps.
+
+The stages' own lines in the build (``make top-gds top-views`` then made
+the final database, GDS and views again from ``12_eco.odb``)::
+
+   ECO start: WNS -76.4 ps, TNS -996.6 ps at SS, hold -19.8 ps at FF
+   ECO round 1: 2 swaps taken back for hold; WNS 0.0 ps at SS, hold -19.8 ps at FF
+   ECO round 2: 0 swaps taken back for hold; WNS 0.0 ps at SS, hold -19.8 ps at FF
+   eco: 81 swaps chosen
+   ECO apply: 81 cells swapped
+   eco_apply: WNS 0.0 ps, TNS 0.0 ps at SS
+   eco_apply: hold WNS -19.8 ps, TNS -133.7 ps at FF
+
+The swaps leave hold as it was: the 32 hold misses are on scan inputs and
+SRAM inputs that want added delay, which a swap cannot give without
+slowing other paths. The ECO apply stage's report extracts and reads the
+constraints again before it reports; with the constraints as first read,
+the same report gave -110.0 ps, which is the port-budget fault described
+above.
+
+Second whole run, with the ECO stage
+------------------------------------
+
+``signoff run signoff/rtu.toml -j 11 --record`` started at 03:30 on the
+final database made from ``12_eco.odb``, with the corrected bench and
+configuration. Its first lines::
+
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  crossings    6 of 6 items passed, 147 s
+   PASS  bench        16 of 16 items passed, 192 s
+   OPEN  electrical   7 of 13 items passed, 387 s
+   FAIL  slack        31 of 37 items passed, 393 s
+           fail pending/setup/func/SS: nothing fails under the pending row
+             rtu:slack:setup/func/SS: remove the row
+
+Setup at SS is met: the worst path, ``u_intake.held_data[222]`` into a
+ray-state bank's write data, has 0.0000 ns of slack in ``setup.rpt``. The
+pending row for it was therefore stale in this run and is removed; the
+hold and slew misses are as in the first run.

@@ -36,7 +36,7 @@ parasitics.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/scan_rebuild.rst` |
-| Core clock, top | 1.0 GHz | -76.4 ps WNS at SS at sign-off, 60 endpoints, on SRAM write data from the intake; the ECO stage's threshold-voltage swaps read 0.0 ps on the extracted wires (flow), not yet judged by a whole run; flat into the tiles on global-route estimates -81.0 ps (open) | `runs/top_full_route.rst` |
+| Core clock, top | 1.0 GHz | +0.0 ps WNS at SS at sign-off with the ECO stage (its second whole run, slack check), against -76.4 ps without it; flat into the tiles on global-route estimates -81.0 ps (open) | `runs/top_full_route.rst` |
 | Hold at FF | met | tile +4.0 ps (sign-off); top -19.8 ps at FF in the functional mode and -57.3 ps at SS in the shift mode at sign-off; flat +2.4 ps on global-route estimates (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
@@ -46,7 +46,7 @@ parasitics.
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
 | Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off (its own registers): mean arrival 472.5 ps at SS, skew 183.8 ps, port skew 134.8 ps against 50; flat on global-route estimates of the rerouted netlist 620.9 ps latest, skew 291.4 ps; flat on the final top not run (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
-| SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed | `make check-floorplan`, `check-floorplan-top` |
+| SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed, 12.0% on the final database with the ECO stage | `make check-floorplan`, `check-floorplan-top`, `check-final` |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 2.134% VDD, 2.190% VSS at sign-off (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Power | | tile 16.68 mW on the sustained workload at TT; top 271.6 mW, 251.5 mW of it in the tiles and SRAMs | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Top global route | no overflow | none on the repaired netlist routed again in full (10 extra congestion iterations, 33.5 min); 4,522 M6 gcells over the macro row hold more guides than free tracks, against 18,373 after the incremental routes | `runs/top_full_route.rst` |
@@ -103,7 +103,11 @@ Open (each miss is listed in `signoff/pending` with its figure):
   whole run predates the bench change.
 - The ECO stage (`flow/rtu/eco.tcl`, `eco_apply.tcl`) swaps 81 cells to a
   faster flavour of the same cell on the routed top and reads 0.0 ps setup
-  on the extracted wires; no whole run has judged it yet. A repair with
+  on the extracted wires. A second whole run on the final database with
+  it (with `--record`) started at 03:30 and had not ended at this commit;
+  in its checks that had ended, setup at SS is met (+0.0 ps, which makes
+  the setup row of the pending list stale, so it is removed), and
+  structure, crossings and the slew and hold misses read as above. A repair with
   buffers on the routed top made the detailed router route the whole top
   again, so hold, slew and the four spacing violations wait for a
   detailed-route ECO that keeps the other wires, or for a rebuild that
