@@ -425,3 +425,65 @@ Setup at SS is met: the worst path, ``u_intake.held_data[222]`` into a
 ray-state bank's write data, has 0.0000 ns of slack in ``setup.rpt``. The
 pending row for it was therefore stale in this run and is removed; the
 hold and slew misses are as in the first run.
+
+The project's own checks on the final top
+-----------------------------------------
+
+Run beside the second whole run, on the final databases and netlists of
+both levels (``make check-final check-spine check-scan-paths scan-flush
+test-xcheck``, then ``make check-flat``, which reads the second run's
+netlist and extracted parasitics of the top and the tile's sign-off
+ones)::
+
+   Die 609.552 x 317.520 um, core utilization 62.8%, SLVT 12.0% of 36334 cells
+   FLOORPLAN CHECK PASSED   (both levels)
+   SPINE TRACKS CHECK PASSED
+   PASS: every scan input reaches only SI pins enabled by scan_en
+   SCAN FLUSH PASS: rtu_tile, 4 chains, 9123 scan flops, 10 s
+   SCAN FLUSH PASS: rtu, 16 chains, 77324 scan flops, 381 s
+   XCHECK PASS rtu_tile
+   XCHECK PASS rtu
+
+Flat timing and insertion delay at SS (one sta session, both netlists,
+every instance's extracted SPEF)::
+
+   clk insertion delay at SS (ps)   Sinks      Min     Mean      Max
+     top                             4238    304.6    472.2    607.4
+     g_tile[0].u_tile ... g_tile[7]  9123    500.1 to 532.7 (min), 540.1 to 572.7 (max)
+     all                            77222    304.6    525.6    607.4
+   Earliest sinks: g_tile[1].u_stack_bank.u_macro/clk 304.6, g_tile[0].u_stack_bank.u_macro/clk 326.5
+   Latest sinks: u_merge.tile_tmax_ray[1]$_DFF_P_/CLK 607.4, u_merge.tmax_stage_data[19] 607.3
+
+   Tiles at SS: worst setup slack and insertion delay (ps)
+     Tile                 Crossbar                 Pop loop                      Min     Mean      Max
+     g_tile[0].u_tile     -53.3 crossbar in        +138.0 pop read data        500.1    518.2    540.1
+     g_tile[1].u_tile     -46.8 crossbar in        +138.0 pop read data        510.5    528.6    550.5
+     g_tile[2].u_tile     -59.2 crossbar in        +138.0 pop read data        502.0    520.1    542.0
+     g_tile[3].u_tile     -68.4 crossbar in        +138.0 pop read data        512.5    530.7    552.5
+     g_tile[4].u_tile     -56.2 crossbar in        +138.0 pop read data        502.1    520.2    542.1
+     g_tile[5].u_tile     -47.6 crossbar in        +138.0 pop read data        532.7    550.8    572.7
+     g_tile[6].u_tile     -4.9 crossbar in         +138.0 pop read data        501.1    519.2    541.1
+     g_tile[7].u_tile     -71.1 crossbar in        +138.0 pop read data        523.7    541.9    563.7
+   Worst setup path at SS: -71.1 ps, u_xbar.lane_source[70]$_SDFFE_PN0P_/QN
+     -> g_tile[7].u_tile/xbar_data_q[13]$_DFF_P_/D
+   FAIL: insertion delay, max is 607.4 ps, limit at most 595 ps
+   FAIL: skew is 302.7 ps, limit at most 100 ps
+   FAIL: setup WNS is -71.1 ps, limit at least 0 ps
+   setup TNS -3515.3 ps
+
+Flat, the top misses setup by 71.1 ps on the crossbar paths into the tiles
+that the tile's Liberty view (scalar constraints, no input slew limit)
+times as met; the skew (302.7 ps) and the latest sink (607.4 ps, the
+merge unit's registers) miss as on the global-route estimates.
+
+At FF::
+
+   Worst hold path at FF: -19.8 ps, u_intake.held_data[151]$_DFF_P_/QN
+     -> u_regs.nodes_upper_plus[22]$_DFF_P_/SI
+   Tiles' worst hold: +13.3 to +54.7 ps on crossbar paths, +11.4 to +11.6 ps
+     on the pop request
+   insertion delay at FF 421.8 ps latest, mean 371.1 ps, skew 221.1 ps
+   FLAT TIMING CHECK FAILED: 1 findings (hold WNS)
+
+Flat hold equals sign-off's own worst hold at FF (the same scan input in
+the top); inside the tiles it holds by at least 11.4 ps.

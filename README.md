@@ -36,8 +36,8 @@ parasitics.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/scan_rebuild.rst` |
-| Core clock, top | 1.0 GHz | +0.0 ps WNS at SS at sign-off with the ECO stage (its second whole run, slack check), against -76.4 ps without it; flat into the tiles on global-route estimates -81.0 ps (open) | `runs/top_full_route.rst` |
-| Hold at FF | met | tile +4.0 ps (sign-off); top -19.8 ps at FF in the functional mode and -57.3 ps at SS in the shift mode at sign-off; flat +2.4 ps on global-route estimates (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
+| Core clock, top | 1.0 GHz | +0.0 ps WNS at SS at sign-off with the ECO stage (its second whole run, slack check), against -76.4 ps without it; flat into the tiles on the final top -71.1 ps (open) | `runs/top_full_route.rst` |
+| Hold at FF | met | tile +4.0 ps (sign-off); top -19.8 ps at FF in the functional mode and -57.3 ps at SS in the shift mode at sign-off; flat -19.8 ps, the same path (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
 | Top size | about 17,000 cells | 32,543 placed, 36,334 routed (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
@@ -45,7 +45,7 @@ parasitics.
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off (its own registers): mean arrival 472.5 ps at SS, skew 183.8 ps, port skew 134.8 ps against 50; flat on global-route estimates of the rerouted netlist 620.9 ps latest, skew 291.4 ps; flat on the final top not run (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off (its own registers): mean arrival 472.5 ps at SS, skew 183.8 ps, port skew 134.8 ps against 50; flat on the final top 304.6 to 607.4 ps, mean 525.6 ps, skew 302.7 ps (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed, 12.0% on the final database with the ECO stage | `make check-floorplan`, `check-floorplan-top`, `check-final` |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 2.134% VDD, 2.190% VSS at sign-off (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
 | Power | | tile 16.68 mW on the sustained workload at TT; top 271.6 mW, 251.5 mW of it in the tiles and SRAMs | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
@@ -112,14 +112,19 @@ Open (each miss is listed in `signoff/pending` with its figure):
   again, so hold, slew and the four spacing violations wait for a
   detailed-route ECO that keeps the other wires, or for a rebuild that
   reaches the detailed route with them met.
-- Flat timing into the tiles reads about 50 to 80 ps worse than on the
-  tile's Liberty view: the view's setup and hold are scalars computed at
+- Flat timing on the final top (`make check-flat`): -71.1 ps WNS at SS
+  on crossbar paths into the tiles, which sign-off on the tile's Liberty
+  view reads as met, and -19.8 ps hold at FF (the scan input that
+  sign-off names too). The view's setup and hold are scalars computed at
   the port driver's slew, and lanes reach the tile pins with up to 450 ps
-  of slew into the tile's input delay cells. The view needs a slew limit
-  on its inputs; the flat check, the top's scan flush and the drop split
-  have not run on the final top.
-- Flat clock skew: 291.4 ps against 100 ps on global-route estimates, since
-  the SRAMs hang four levels up the register tree. With two levels the
+  of slew into the tile's input delay cells; the view needs a slew limit
+  on its inputs. The top's scan flush (16 chains, 77,324 flops), the
+  floorplan, spine, scan-path and four-state checks pass on the final
+  netlists; the drop split waits for the second run's report.
+- Flat clock skew on the final top: 302.7 ps against 100 ps, and the
+  latest sink at 607.4 ps against 595 ps, since the SRAMs hang four levels
+  up the register tree (from 304.6 ps) and the merge unit's registers
+  come last. With two levels the
   SRAMs fall within the registers' spread at the clock-tree stage, and
   that stage's WNS goes from -23.6 to -57.8 ps (a trial).
 - The top's database names 41 nets as the clock buffers that drive them
