@@ -422,9 +422,38 @@ configuration. Its first lines::
              rtu:slack:setup/func/SS: remove the row
 
 Setup at SS is met: the worst path, ``u_intake.held_data[222]`` into a
-ray-state bank's write data, has 0.0000 ns of slack in ``setup.rpt``. The
-pending row for it was therefore stale in this run and is removed; the
-hold and slew misses are as in the first run.
+ray-state bank's write data, has 0.0000 ns of slack in ``setup.rpt``
+(``setup_slack_ns`` 5e-05 in ``runs/signoff.csv``). The pending row for it
+was therefore stale in this run and is removed; the hold and slew misses
+are as in the first run. The rest of the run::
+
+   OPEN  equiv        5 of 6 items passed, 432 s
+   OPEN  macros       18 of 19 items passed, 607 s
+   PASS  gatesim      24 of 24 items passed, 608 s
+   PASS  power        4 of 4 items passed, 865 s
+   OPEN  clocks       13 of 16 items passed, 890 s
+   OPEN  rtl          4 of 6 items passed, 1388 s
+   PASS  mutants      2 of 2 items passed, 1546 s
+   PASS  lvs          7 of 7 items passed, 1786 s
+   OPEN  ir           0 of 2 items passed, 2530 s
+   OPEN  routing      5 of 6 items passed, 2562 s
+   PASS  drc          3 of 3 items passed, 4731 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rtu (not signed off): 20 passed; failed: slack; open: equiv,
+   rtl, macros, routing, ir, clocks, electrical, goals; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+The one failure is the stale setup row. With it removed,
+``signoff run signoff/rtu.toml --only slack`` on the same final database
+gives ``OPEN  slack  31 of 36 items passed`` (``SIGNOFF PARTIAL``): every
+miss of the top is now on the pending list. The run took 1 h 25 min on 11
+jobs; its figures are the top's rows of ``runs/signoff.csv``.
+
+The tile's checks that read the bench (``signoff run
+signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants``) pass
+with the changed bench: bench 15 of 15, coverage, mutants.
 
 The project's own checks on the final top
 -----------------------------------------
@@ -487,3 +516,37 @@ At FF::
 
 Flat hold equals sign-off's own worst hold at FF (the same scan input in
 the top); inside the tiles it holds by at least 11.4 ps.
+
+The drop split (``make check-ir-split``), on both levels' sign-off
+reports, after ``scripts/check_ir_split.py`` learned to read a check that
+is open (failed, and on the pending list) as measured::
+
+   Level          Drop      Drop  Limit          Result
+   rtu_tile     0.176%   1.23 mV  at most 1.0%   pass
+   rtu          2.190%  15.33 mV  at most 2.0%   fail
+   sum          2.366%            3.0% in all
+   IR SPLIT CHECK FAILED: 1 findings
+
+Open
+----
+
+- Hold (-19.8 ps at FF on scan inputs; -57.3 ps in the shift mode), slew
+  (73 pins), the four spacing violations: buffers on the routed top need
+  a detailed-route ECO that keeps the other wires, or a rebuild that
+  reaches the detailed route with them met (shift-mode hold in the
+  repairs, room between back-to-back stack banks).
+- Flat timing into the tiles (-71.1 ps): a slew limit on the tile view's
+  inputs, which changes the views that the top reads from its clock tree
+  on.
+- Flat skew (302.7 ps) and the latest sink (607.4 ps), and the top's port
+  skew (134.8 ps against 50 ps).
+- Drop at the top (2.190% against 2%) at the south row's tiles.
+- The tile's LEF: the top must read the routed tile's LEF from its
+  floorplan on.
+- The names stage belongs right after the clock tree, and the
+  detailed-route stage's report should read the constraints again after
+  extraction.
+- The extraction lines of the two ECO stages repeat those of the stage
+  report (``duplicates``); they are to be shared at the next rebuild of
+  the top, since moving them now changes the stages' keys.
+

@@ -26,7 +26,8 @@ def drop_of(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise ValueError(f"{path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check failed and is on the pending list; its figures stand.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise ValueError(f"{path}: the ir check ended with status {check.get('status')!r}")
     figures = report.get("figures", {})
     values = []

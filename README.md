@@ -14,11 +14,11 @@ has its hand-off views, and its whole `signoff run` passes (`SIGNOFF PASS
 rtu_tile`): the tile is signed off. The top is now routed in full, with a
 final database, GDS and views (`runs/top_full_route.rst`): its repaired
 netlist is routed again in full before the detailed route, which ended
-with four M4 spacing violations. Its first whole `signoff run` (on the
-final database without the ECO stage) fails on setup and hold, slew, port
-skew, drop, those four violations, the tile's LEF, and checks whose
-configuration or bench was wrong; these are listed in `signoff/pending` or
-fixed since. The RTU as a whole is not signed off.
+with four M4 spacing violations. Its second whole `signoff run`, with a
+threshold-voltage ECO stage, meets setup and leaves hold, slew, port skew,
+drop, those four violations, the tile's LEF and two items where the
+command cannot list rewired tile scan inputs open, each in
+`signoff/pending`. The RTU as a whole is not signed off.
 
 ## Targets and results
 
@@ -26,10 +26,12 @@ The tile's figures come from its whole `signoff run` on the build recorded
 in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`). The top's come
 from its whole `signoff run` on the final database recorded in
 `runs/top_full_route.rst` (stage keys of `cb26a02` to the clock tree, of
-`c483e2d` for the global route and route repair, and of `4db6ae5` from the
-tile clock delay to the final database, without the ECO stage), from its
-flow stages and from trials recorded there, except where the last column
-names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
+`c483e2d` for the global route and route repair, of `4db6ae5` from the
+tile clock delay to the names stage, and of `83bd49c` for the ECO stages,
+whose `eco_apply` report was changed in it before the final database was
+made), from its first run without the ECO stage, from its flow stages and
+from trials recorded there, except where the last column names another
+run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
 
@@ -102,16 +104,16 @@ Open (each miss is listed in `signoff/pending` with its figure):
   unused bits and the tile's five tied outputs (both pass). The tile's own
   whole run predates the bench change.
 - The ECO stage (`flow/rtu/eco.tcl`, `eco_apply.tcl`) swaps 81 cells to a
-  faster flavour of the same cell on the routed top and reads 0.0 ps setup
-  on the extracted wires. A second whole run on the final database with
-  it (with `--record`) started at 03:30 and had not ended at this commit;
-  in its checks that had ended, setup at SS is met (+0.0 ps, which makes
-  the setup row of the pending list stale, so it is removed), and
-  structure, crossings and the slew and hold misses read as above. A repair with
-  buffers on the routed top made the detailed router route the whole top
-  again, so hold, slew and the four spacing violations wait for a
-  detailed-route ECO that keeps the other wires, or for a rebuild that
-  reaches the detailed route with them met.
+  faster flavour of the same cell on the routed top. The second whole run,
+  on the final database with it (`--record`, the top's rows of
+  `runs/signoff.csv`), meets setup at SS (+0.0 ps) and ends `SIGNOFF FAIL
+  rtu` with 20 checks passed, slack failed only on the setup row of the
+  pending list that it made stale (removed since; `--only slack` then
+  reads OPEN), and open: equiv, rtl, macros, routing, ir, clocks,
+  electrical, goals. A repair with buffers on the routed top made the
+  detailed router route the whole top again, so hold, slew and the four
+  spacing violations wait for a detailed-route ECO that keeps the other
+  wires, or for a rebuild that reaches the detailed route with them met.
 - Flat timing on the final top (`make check-flat`): -71.1 ps WNS at SS
   on crossbar paths into the tiles, which sign-off on the tile's Liberty
   view reads as met, and -19.8 ps hold at FF (the scan input that
@@ -120,7 +122,8 @@ Open (each miss is listed in `signoff/pending` with its figure):
   of slew into the tile's input delay cells; the view needs a slew limit
   on its inputs. The top's scan flush (16 chains, 77,324 flops), the
   floorplan, spine, scan-path and four-state checks pass on the final
-  netlists; the drop split waits for the second run's report.
+  netlists; the drop split reads 2.190% at the top against its 2%
+  (`make check-ir-split`).
 - Flat clock skew on the final top: 302.7 ps against 100 ps, and the
   latest sink at 607.4 ps against 595 ps, since the SRAMs hang four levels
   up the register tree (from 304.6 ps) and the merge unit's registers
