@@ -27,11 +27,10 @@ in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`). The top's come
 from its whole `signoff run` on the final database recorded in
 `runs/top_full_route.rst` (stage keys of `cb26a02` to the clock tree, of
 `c483e2d` for the global route and route repair, of `4db6ae5` from the
-tile clock delay to the names stage, and of `83bd49c` for the ECO stages,
-whose `eco_apply` report was changed in it before the final database was
-made), from its first run without the ECO stage, from its flow stages and
-from trials recorded there, except where the last column names another
-run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
+tile clock delay to the names stage, and of `83bd49c` for the ECO stages
+and the final database), from its first run without the ECO stage, from
+its flow stages and from trials recorded there, except where the last
+column names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
 
