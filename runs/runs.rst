@@ -166,8 +166,8 @@ and fill.
    * - ``top_full_route``
      - rtu
      - tile clock delay, second repair, full reroute, detailed route, ECO, final, GDS, views; whole sign-off run
-     - -27.8 (reroute, global route); -76.4 sign-off before the ECO stage; 0.0 after it (extracted, flow)
-     - -360.5 (reroute); -996.6 sign-off before the ECO stage
+     - -27.8 (reroute, global route); -76.4 sign-off before the ECO stage, +0.0 sign-off after it
+     - -360.5 (reroute); -996.6 sign-off before the ECO stage, 0 after it
      - +3.4 ps (reroute); -19.8 ps sign-off at FF
      - none (reroute, 10 extra iterations)
      - 4 M4 spacing after 60 router iterations
