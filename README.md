@@ -141,7 +141,7 @@ Open (each miss is listed in `signoff/pending` with its figure):
   112, tile 26 and 99 (`runs/mutants.rst`). From the top's bench alone, which
   is what counts at a release, the tile's mutant scores are 86.7% (bar 85%)
   and 80% in control logic (bar 70%).
-- CI takes about 44 minutes against an aim of 20 (fresh clone of `83431f7`).
+- CI takes about 41 minutes against an aim of 20 (fresh clone of `35a0f1d`, with an empty HOME: passed).
 
 ## Using the repository
 
