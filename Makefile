@@ -166,14 +166,18 @@ $(TILE)/7_detail_place.odb: $(TILE)/keys/detail_place.key $(TILE)/6_global_place
 # Tile abstract for the top
 # Each corner is written in a session of its own: with several corners
 # loaded, every view would get the slow corner's clock-to-output.
+# Inputs that the tile's views time get a slew limit, in ps (see
+# abstract.tcl).
+TILE_VIEW_ENV := FLOW_VIEW_INPUT_TRANSITION=50
+
 $(TILE)/keys/abstract.key: $(TILE)/keys/detail_place.key FORCE
-	$(call stamp,$< flow/common/abstract.tcl $(TILE_LAYOUT))
+	$(call stamp,$< flow/common/abstract.tcl $(TILE_LAYOUT),$(TILE_VIEW_ENV))
 $(TILE)/abstract/rtu_tile.lef: $(TILE)/keys/abstract.key $(TILE)/7_detail_place.odb
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu_tile,abstract_lef,flow/common/abstract.tcl,$(TILE)/7_detail_place.odb,$(TILE_ENV) FLOW_VIEW=lef)
 $(TILE)/abstract/rtu_tile_%.lib: $(TILE)/keys/abstract.key $(TILE)/7_detail_place.odb
 	@mkdir -p $(@D)
-	$(call openroad_stage,rtu_tile,abstract_$*,flow/common/abstract.tcl,$(TILE)/7_detail_place.odb,$(TILE_ENV) FLOW_VIEW=$*)
+	$(call openroad_stage,rtu_tile,abstract_$*,flow/common/abstract.tcl,$(TILE)/7_detail_place.odb,$(TILE_ENV) FLOW_VIEW=$* $(TILE_VIEW_ENV))
 
 # Tile clock tree, routing and final database
 $(TILE)/keys/cts.key: $(TILE)/keys/detail_place.key FORCE
@@ -204,13 +208,13 @@ $(TILE)/final.gds: $(TILE)/keys/final.key $(TILE)/final.odb
 TILE_ROUTED_VIEWS := $(TILE)/views/rtu_tile.lef $(TILE)/views/rtu_tile_slow.lib \
   $(TILE)/views/rtu_tile_typical.lib $(TILE)/views/rtu_tile_fast.lib
 $(TILE)/keys/views.key: $(TILE)/keys/final.key FORCE
-	$(call stamp,$< flow/common/abstract.tcl $(TILE_LAYOUT))
+	$(call stamp,$< flow/common/abstract.tcl $(TILE_LAYOUT),$(TILE_VIEW_ENV))
 $(TILE)/views/rtu_tile.lef: $(TILE)/keys/views.key $(TILE)/final.odb
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu_tile,views_lef,flow/common/abstract.tcl,$(TILE)/final.odb,$(TILE_ENV) FLOW_VIEW=lef)
 $(TILE)/views/rtu_tile_%.lib: $(TILE)/keys/views.key $(TILE)/final.odb
 	@mkdir -p $(@D)
-	$(call openroad_stage,rtu_tile,views_$*,flow/common/abstract.tcl,$(TILE)/final.odb,$(TILE_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TILE)/final.spef)
+	$(call openroad_stage,rtu_tile,views_$*,flow/common/abstract.tcl,$(TILE)/final.odb,$(TILE_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TILE)/final.spef $(TILE_VIEW_ENV))
 
 .PHONY: tile-cts tile-global-route tile-detail-route tile-final tile-gds tile-views
 tile-cts: $(TILE)/8_cts.odb
@@ -229,17 +233,23 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SRAM_LEFS := $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
-TILE_VIEWS := $(TILE)/abstract/rtu_tile.lef $(TILE)/abstract/rtu_tile_slow.lib \
-  $(TILE)/abstract/rtu_tile_typical.lib $(TILE)/abstract/rtu_tile_fast.lib
+# The top reads the routed tile's views from the floorplan on. A database
+# keeps the first LEF master that it reads, so a top placed on the
+# placement-stage abstract kept its outline through every later stage.
+# Synthesis needs only the ports, which the abstract has too, so that it
+# can run before the tile is routed.
 TOP_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
   FLOW_SETTINGS=flow/rtu/settings.tcl FLOW_SDC=constraints/rtu.func.sdc \
-  FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/abstract/rtu_tile.lef" \
-  FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_slow.lib" \
-  FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/abstract/rtu_tile_fast.lib"
+  FLOW_SHIFT_SDC=constraints/rtu.shift.sdc \
+  FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/views/rtu_tile.lef" \
+  FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
+  FLOW_MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE)/views/rtu_tile_typical.lib" \
+  FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
+
 # Every top layout script counts for every top stage, as they source one
 # another. The clock tree and routing scripts count from the clock tree on.
 TOP_LAYOUT := $(addprefix flow/rtu/,floorplan.tcl macro_place.tcl outline.tcl pdn.tcl pins.tcl settings.tcl) \
-  constraints/rtu.func.sdc $(COMMON_TCL)
+  constraints/rtu.func.sdc constraints/rtu.shift.sdc $(COMMON_TCL)
 
 # The top's layout stages join the build once all their scripts exist.
 TOP_SCRIPTS := $(wildcard flow/rtu/floorplan.tcl flow/rtu/macro_place.tcl flow/rtu/pins.tcl flow/rtu/pdn.tcl)
@@ -273,15 +283,15 @@ $(TOP)/rtu_tile_stub.v: $(TOP)/keys/synth.key $(TILE)/abstract/rtu_tile_slow.lib
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/common/block_stub.py $(TILE)/abstract/rtu_tile_slow.lib rtu_tile $@
 
-$(TOP)/1_synth.v: $(TOP)/keys/synth.key $(TILE_VIEWS) $(TOP)/rtu_tile_stub.v
+$(TOP)/1_synth.v: $(TOP)/keys/synth.key $(TOP)/rtu_tile_stub.v
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(call orfs_synth,rtu,flow/rtu/config.mk,$(TOP_SYNTH_FILES),TILE_ABSTRACT=$(abspath $(TILE)/abstract))
 
 # top_stage(name, number, script, previous name, previous output, other inputs)
 define top_stage
-$(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key FORCE
-	$$(call stamp,$$< $(3) $(6) $(TOP_LAYOUT))
-$(TOP)/$(2)_$(1).odb: $(TOP)/keys/$(1).key $(5)
+$(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key $(TILE)/keys/views.key FORCE
+	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) $(TOP_LAYOUT))
+$(TOP)/$(2)_$(1).odb: $(TOP)/keys/$(1).key $(5) $(TILE_ROUTED_VIEWS)
 	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ENV))
 endef
 
@@ -294,24 +304,15 @@ $(eval $(call top_stage,global_place,7,flow/common/global_place.tcl,scan,$(TOP)/
 $(eval $(call top_stage,detail_place,8,flow/common/detail_place.tcl,global_place,$(TOP)/7_global_place.odb))
 
 # Top clock tree, routing and final database
-# From the clock tree on, the top reads the routed tile's views, whose clock
-# latency the tree balances against.
-TOP_ROUTED_ENV := FLOW_VT="$(TOP_VT)" FLOW_TOP=rtu \
-  FLOW_SETTINGS=flow/rtu/settings.tcl FLOW_SDC=constraints/rtu.func.sdc \
-  FLOW_MACRO_LEFS="$(SRAM_LEFS) $(TILE)/views/rtu_tile.lef" \
-  FLOW_MACRO_LIBS_SLOW="$(SRAM_LIBS) $(TILE)/views/rtu_tile_slow.lib" \
-  FLOW_MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(TILE)/views/rtu_tile_typical.lib" \
-  FLOW_MACRO_LIBS_FAST="$(SRAM_LIBS) $(TILE)/views/rtu_tile_fast.lib"
-
 # top_routed_stage(name, file, script, previous name, previous output, other inputs, threads)
 define top_routed_stage
 $(TOP)/keys/$(1).key: $(TOP)/keys/$(4).key $(TILE)/keys/views.key FORCE
-	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) flow/rtu/route_settings.tcl $(TOP_LAYOUT),$(7))
+	$$(call stamp,$$< $(TILE)/keys/views.key $(3) $(6) flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(7))
 $(TOP)/$(2): $(TOP)/keys/$(1).key $(5) $(TILE_ROUTED_VIEWS)
-	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ROUTED_ENV),$(7))
+	$$(call openroad_stage,rtu,$(1),$(3),$(5),$(TOP_ENV),$(7))
 endef
 
-$(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl))
+$(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl flow/rtu/scan_order.tcl flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
 $(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
@@ -325,16 +326,16 @@ $(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_r
 # on the route-repair database).
 $(eval $(call top_routed_stage,reroute,10_reroute.odb,flow/rtu/global_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb))
 $(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,reroute,$(TOP)/10_reroute.odb,,$(TOP_ROUTE_CORES)))
-$(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb))
+$(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb,flow/rtu/clock.tcl))
 # Threshold-voltage ECO on the extracted routes: the eco stage chooses the
 # swaps (its session's global router takes wires off the swapped cells'
 # nets), and eco_apply makes them on the renamed database, keeping every
 # wire.
 $(eval $(call top_routed_stage,eco,12_eco_swaps.txt,flow/rtu/eco.tcl,names,$(TOP)/11_names.odb))
 $(TOP)/keys/eco_apply.key: $(TOP)/keys/eco.key $(TILE)/keys/views.key FORCE
-	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_apply.tcl flow/rtu/route_settings.tcl $(TOP_LAYOUT))
+	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_apply.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT))
 $(TOP)/12_eco.odb: $(TOP)/keys/eco_apply.key $(TOP)/11_names.odb $(TOP)/12_eco_swaps.txt $(TILE_ROUTED_VIEWS)
-	$(call openroad_stage,rtu,eco_apply,flow/rtu/eco_apply.tcl,$(TOP)/11_names.odb,$(TOP_ROUTED_ENV) FLOW_SWAPS=$(TOP)/12_eco_swaps.txt)
+	$(call openroad_stage,rtu,eco_apply,flow/rtu/eco_apply.tcl,$(TOP)/11_names.odb,$(TOP_ENV) FLOW_SWAPS=$(TOP)/12_eco_swaps.txt)
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_apply,$(TOP)/12_eco.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
@@ -348,10 +349,10 @@ $(TOP)/keys/views.key: $(TOP)/keys/final.key FORCE
 	$(call stamp,$< flow/common/abstract.tcl $(TOP_LAYOUT))
 $(TOP)/views/rtu.lef: $(TOP)/keys/views.key $(TOP)/final.odb
 	@mkdir -p $(@D)
-	$(call openroad_stage,rtu,views_lef,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=lef)
+	$(call openroad_stage,rtu,views_lef,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ENV) FLOW_VIEW=lef)
 $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIEWS)
 	@mkdir -p $(@D)
-	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ROUTED_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
+	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
 .PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb

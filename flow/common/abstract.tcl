@@ -25,6 +25,24 @@ proc constant_of {net} {
 }
 set output $::env(FLOW_OUTPUT)
 
+# Index of the brace that closes the first group at or after start
+proc group_end {text start} {
+  set depth 0
+  set length [string length $text]
+  for {set index [string first "\{" $text $start]} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  error "unbalanced braces after index $start"
+}
+
 if {$view eq "lef"} {
   read_db $::env(FLOW_INPUT)
   write_abstract_lef -bloat_occupied_layers $output
@@ -65,10 +83,34 @@ if {$view eq "lef"} {
     regsub $pattern $text "\\1\n\\2function : \"$value\";" text
     lappend constants "$name=$value"
   }
+
+  # Limit the input slew where the view times setup and hold
+  # The constraints are scalars, taken with the port driver's slew of about
+  # 17 ps, while the first cell behind a tile input is a hold delay cell
+  # whose delay grows with its input slew (about 10 ps more at 40 ps and
+  # 57 ps more at 160 ps at SS). The limit makes the level above buffer
+  # its wires to that pin.
+  set limited 0
+  if {[info exists ::env(FLOW_VIEW_INPUT_TRANSITION)]} {
+    set limit $::env(FLOW_VIEW_INPUT_TRANSITION)
+    foreach bterm [[block] getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set name [string map {[ \\[ ] \\]} [$bterm getName]]
+      set start [string first "pin(\"[$bterm getName]\") \{" $text]
+      if {$start < 0} continue
+      if {[string first "setup_rising" [string range $text $start [group_end $text $start]]] < 0} continue
+      set pattern [format {(pin\("%s"\) \{\n( *)direction : input;)} $name]
+      if {[regsub $pattern $text "\\1\n\\2max_transition : $limit;" text]} {
+        incr limited
+      }
+    }
+  }
+
   set file [open $output w]
   puts -nonewline $file $text
   close $file
   puts "Tied outputs: $constants"
+  puts "Inputs with a slew limit: $limited"
   set line "abstract: $view Liberty of $::env(FLOW_TOP) written"
 }
 

@@ -214,3 +214,21 @@ proc block_tree {port_net pins master_name spacing} {
   }
   return $root
 }
+
+# Rename each net that bears an instance's name, and return the count
+# Verilog holds nets and instances in one name space, and a net named as
+# an instance also loses its parasitics in a SPEF round trip.
+proc rename_nets_apart {} {
+  set renamed 0
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+  return $renamed
+}

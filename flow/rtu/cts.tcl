@@ -4,6 +4,13 @@ source flow/common/open.tcl
 open_stage
 source flow/rtu/route_settings.tcl
 source flow/rtu/clock.tcl
+source flow/rtu/scan_order.tcl
+
+# Turn the scan chains through the tiles
+set turned [order_chains_through_tiles]
+if {$turned != [llength [bus_bits scan_in]]} {
+  error "turned $turned of [llength [bus_bits scan_in]] scan chains through the tiles"
+}
 
 # Take the SRAM and tile clock pins off the tree builder
 # The builder reads a tile's internal latency as far too long and pads the
@@ -150,6 +157,9 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
+
+# Rename the tree's nets that bear their buffers' names
+puts "Renamed [rename_nets_apart] clock nets apart from instances"
 
 save_stage
 report_stage

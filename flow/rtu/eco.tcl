@@ -13,16 +13,9 @@
 source flow/common/open.tcl
 open_stage {slow fast} 1
 source flow/rtu/route_settings.tcl
+source flow/rtu/extract.tcl
 
-# Extracted parasitics, the same SPEF for each corner (see report_stage)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(FLOW_OUTPUT)].eco.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-file delete $spef
-read_sdc $::env(FLOW_SDC)
+read_extracted_parasitics
 puts [format "ECO start: WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
   [worst_slack -min -corner fast]]

@@ -7,6 +7,7 @@
 
 source flow/common/open.tcl
 open_stage {slow fast} 1
+source flow/rtu/extract.tcl
 
 set swapped 0
 set file [open $::env(FLOW_SWAPS)]
@@ -44,18 +45,6 @@ if {[llength $bare]} {
 }
 
 save_stage
-
-# Report on extracted wires, with the constraints read again on them: the
-# port budgets take the register nearest the mean clock arrival when the
-# constraints are read, and read before extraction the same database
-# reported -110.0 ps against -76.4 ps without the swaps.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(FLOW_OUTPUT)].report.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-file delete $spef
-read_sdc $::env(FLOW_SDC)
+read_extracted_parasitics
 report_stage 3 extracted
 report_clock_tree

@@ -73,10 +73,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
     switch $slot {
       stack {
         # Tile pair's stack banks share one slot, the north tile's on top
+        # Back to back, the lower bank's top read-data pin broke the M4
+        # spacing to the upper bank in the detailed route, so the pair
+        # stands a gap apart, centred on the row.
         place_macro -macro_name [[dict get $stack_banks [expr {$pair + 4}]] getName] \
-          -location [list $left $row_bottom] -orientation R0
+          -location [list $left [expr {$row_bottom - $stack_gap / 2}]] -orientation R0
         place_macro -macro_name [[dict get $stack_banks $pair] getName] \
-          -location [list $left [expr {$row_bottom + $node_height - $stack_height}]] -orientation R0
+          -location [list $left [expr {$row_bottom + $node_height - $stack_height + $stack_gap / 2}]] -orientation R0
       }
       ray_state {
         set bottom [snap [expr {$row_bottom + ($node_height - $ray_state_height) / 2}] 0.048]

@@ -5,24 +5,15 @@
 # SRAM and tile clock buffers drive the buffers' own names (sram_clock_N,
 # block_clock_*): the netlist written from the route-repair database
 # declared 41 names twice, and Verilator refused it in the scan flush.
-# Each net that bears an instance's name is renamed here, before the final
-# stage writes the netlist, the DEF and the parasitics. Nets keep their
-# wires; no cell changes.
+# The clock-tree stage renames them; this stage checks the routed database
+# again, before the final stage writes the netlist, the DEF and the
+# parasitics. Nets keep their wires; no cell changes.
 
 source flow/common/open.tcl
-read_db $::env(FLOW_INPUT)
-
-set renamed 0
-foreach net [[block] getNets] {
-  set name [$net getName]
-  if {[[block] findInst $name] eq "NULL"} continue
-  set new ${name}_net
-  while {[[block] findNet $new] ne "NULL" || [[block] findInst $new] ne "NULL"} {
-    append new _
-  }
-  $net rename $new
-  incr renamed
-}
+open_stage {slow fast} 1
+source flow/rtu/clock.tcl
+source flow/rtu/extract.tcl
+set renamed [rename_nets_apart]
 
 # Check that no net still bears an instance's name
 set left 0
@@ -36,6 +27,13 @@ if {$left > 0} {
 }
 
 save_stage
-set summary [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).summary w]
+
+# Report on the extracted wires
+# The detailed-route stage reports with the constraints read before
+# extraction.
+read_extracted_parasitics
+report_stage 3 extracted
+report_clock_tree
+set summary [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).summary a]
 puts $summary "names: $renamed nets renamed apart from instances of the same name"
 close $summary

@@ -16,8 +16,18 @@ source flow/rtu/route_settings.tcl
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
+repair_hold $hold_margin
+
+# Repair the reset ports' hold as the shift mode times it
+# In test mode the resets bypass their synchronisers and are timed as
+# inputs, while this mode drops their hold check; axi_rst_n missed hold
+# there by 57.3 ps at SS on the last routed top. The session reads only
+# the functional constraints, so their hold check is put back here.
+reset_path -hold -from [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_route_repair.rpt

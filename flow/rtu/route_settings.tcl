@@ -25,9 +25,14 @@ set cts_options {}
 # because the tile's view sets none on its inputs.
 set max_wire_length 150
 
-# Repair margins, in ps
+# Repair margins, in ps and percent
+# Extracted, the routed top missed hold at FF by 19.8 ps where the global
+# routes read +3.4 ps, and 73 pins went over the slew limit, most by less than 12%,
+# where the estimate read none.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
+set slew_margin 20
+set cap_margin 20
 
 # Routing
 # The upper layers carry the spine's long east-west wires, and their

@@ -24,6 +24,7 @@ set spine_height 130.0
 # cells on its pin side (the west edge, since every macro stands in R0).
 set segment_order {stack ray_state node_even node_odd}
 set macro_halo 1.0
+set stack_gap 2.16
 
 # Pins
 # Each group: edge, layer, span along the edge (fractions of the edge, or
@@ -50,7 +51,10 @@ set strap6_spacing 0.096
 set strap6_pitch 5.4
 set strap7_width 0.544
 set strap7_spacing 0.096
-set strap7_pitch 10.8
+# M7 straps every 5.4 um: at 10.8 um the routed top dropped 2.19% at the
+# south row's tiles against its 2%, and M7 carried only 3.5% of the
+# signal wires.
+set strap7_pitch 5.4
 
 # Scan
 # The first stage of each reset synchroniser stays out of the chains: its
