@@ -83,7 +83,8 @@ pair, and holds five macros.
    * - Stack bank
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - 2, stacked in one 16.72 um slot, tile *i*'s bank to the north
+     - 2, stacked in one 16.72 um slot 2.16 um apart, tile *i*'s bank to
+       the north
    * - Ray-state bank
      - ``fakeram7_64x256``
      - 33.25 x 46.8
@@ -97,7 +98,10 @@ Every macro has its signal pins on M4 along its left edge and blocks M1 to
 M4. Macros are placed R0 (or MY, which moves the pins to the right edge),
 never rotated, so that the pins face a channel of standard cells at least 5
 um wide. From west to east a segment holds the stack slot, the ray-state
-bank and the two node banks, each with its channel on its pin side.
+bank and the two node banks, each with its channel on its pin side. The
+slot's two stack banks stand 2.16 um apart, centred on the macro row,
+because back to back the lower bank's top read-data pin broke the M4
+spacing to the upper bank in the detailed route.
 
 .. list-table:: Segment width
    :header-rows: 1
@@ -662,7 +666,9 @@ and M7 paths, so it gets the larger share.
 
 Tiles use M1 and M2 rails with M5 straps. The top adds M5 straps over the
 macros, joined to the SRAMs' M4 rails, and an M6 and M7 mesh that reaches
-the tiles' M5 pins from M6. The top is fed at its M7 straps, and the chip's
+the tiles' M5 pins from M6. Its M6 straps repeat every 5.4 um, and so do
+its M7 straps: at 10.8 um the routed top dropped 2.19% at the south row's
+tiles. The top is fed at its M7 straps, and the chip's
 grid above M7 is outside this budget.
 
 Checking the targets

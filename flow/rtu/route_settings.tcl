@@ -17,7 +17,12 @@ set block_buffer BUFx16f_ASAP7_75t_SL
 set block_tree_spacing 150
 set cts_buffers {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
-set cts_options {}
+# Give each leaf cluster to the nearer branch at every split of the
+# register tree. With the default cap (0.6 of a split's clusters per
+# branch) the clusters beside the tmax ports at the east edge went to a
+# branch in the west half, over 300 um away, and their registers came up
+# to 128 ps after the mean at SS.
+set cts_options {-clustering_unbalance_ratio 1.0}
 
 # Lane repeaters, in um
 # A lane's last wire to a far tile ran 250 um unbuffered with a slew of
