@@ -283,7 +283,7 @@ $(TOP)/rtu_tile_stub.v: $(TOP)/keys/synth.key $(TILE)/abstract/rtu_tile_slow.lib
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/common/block_stub.py $(TILE)/abstract/rtu_tile_slow.lib rtu_tile $@
 
-$(TOP)/1_synth.v: $(TOP)/keys/synth.key $(TOP)/rtu_tile_stub.v
+$(TOP)/1_synth.v: $(TOP)/keys/synth.key $(TOP)/rtu_tile_stub.v $(TILE)/abstract/rtu_tile.lef
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(call orfs_synth,rtu,flow/rtu/config.mk,$(TOP_SYNTH_FILES),TILE_ABSTRACT=$(abspath $(TILE)/abstract))
 

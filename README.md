@@ -142,6 +142,19 @@ Open (each miss is listed in `signoff/pending` with its figure):
   is what counts at a release, the tile's mutant scores are 86.7% (bar 85%)
   and 80% in control logic (bar 70%).
 - CI takes about 41 minutes against an aim of 20 (fresh clone of `35a0f1d`, with an empty HOME: passed).
+- CI on a fresh clone of `0359fbc` with an empty HOME failed after 39
+  minutes in the top's synthesis: since the top reads the routed tile's
+  views from the floorplan on, nothing in `make ci` built the tile's
+  placement-stage abstract LEF that synthesis names. The top's synthesis
+  now depends on that LEF; CI has not run again on that fix.
+- The top's rebuild with the routed tile's views, the 50 ps slew limit
+  on the tile's inputs, the turned scan chains, the renamed clock nets,
+  the repair margins, the stack-bank gap, the denser M7 straps and the
+  clock-tree clustering setting (commits `ebec2a4`, `0359fbc`) has not yet
+  run past the clock-tree stage, so none of the top's open rows is
+  cleared by it yet; the figures above are still those of the earlier
+  build. The tile was rebuilt from these commits to GDS and views, and
+  its whole `signoff run` has not run on that rebuild.
 
 ## Using the repository
 
