@@ -493,7 +493,7 @@ test-scan-paths: $(TILE)/7_detail_place.odb
 ci-early: early-tile early-top
 early-tile: $(TILE)/7_detail_place.odb
 	signoff run signoff/rtu_tile.toml -j $(NUM_CORES) --early $< --out $(BUILD)/signoff/rtu_tile.early
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v tile-abstract
 	signoff run signoff/rtu.toml -j $(NUM_CORES) -D tile_views=abstract --early $< --out $(BUILD)/signoff/rtu.early
 
 # ---------------------------------------------------------------------------
