@@ -141,12 +141,13 @@ Open (each miss is listed in `signoff/pending` with its figure):
   112, tile 26 and 99 (`runs/mutants.rst`). From the top's bench alone, which
   is what counts at a release, the tile's mutant scores are 86.7% (bar 85%)
   and 80% in control logic (bar 70%).
-- CI takes about 41 minutes against an aim of 20 (fresh clone of `35a0f1d`, with an empty HOME: passed).
-- CI on a fresh clone of `0359fbc` with an empty HOME failed after 39
-  minutes in the top's synthesis: since the top reads the routed tile's
-  views from the floorplan on, nothing in `make ci` built the tile's
-  placement-stage abstract LEF that synthesis names. The top's synthesis
-  now depends on that LEF; CI has not run again on that fix.
+- CI takes about 27 minutes against an aim of 20 (fresh clone of
+  `d8da00a`, with an empty HOME: passed). CI had failed twice before on
+  fresh clones, in the top's synthesis (`0359fbc`) and then in the early
+  sign-off of the top (`0a9e008`), because since the top reads the routed
+  tile's views from the floorplan on, nothing in `make ci` built the
+  tile's placement-stage abstract that those two steps read; both now
+  depend on it.
 - The top's rebuild with the routed tile's views, the 50 ps slew limit
   on the tile's inputs, the turned scan chains, the renamed clock nets,
   the repair margins, the stack-bank gap, the denser M7 straps and the
