@@ -25,7 +25,7 @@ repair_hold $hold_margin
 # inputs, while this mode drops their hold check; axi_rst_n missed hold
 # there by 57.3 ps at SS on the last routed top. The session reads only
 # the functional constraints, so their hold check is put back here.
-reset_path -hold -from [get_ports {rst_n axi_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 repair_hold $hold_margin
