@@ -172,3 +172,21 @@ and fill.
      - none (reroute, 10 extra iterations)
      - 4 M4 spacing after 60 router iterations
      - 36,334 cells, die 609.6 x 317.5 um
+   * - ``top_rebuild``
+     - rtu_tile
+     - synthesis to GDS and views again; whole sign-off run passes
+     - +0.3 (sign-off)
+     - 0
+     - +4.0 ps (sign-off)
+     - none
+     - 0 after 7 router iterations (52 min on 12 threads); sign-off DRC passes
+     - 40,413 synthesised cells, die 129.6 x 88.6 um
+   * - ``top_rebuild``
+     - rtu
+     - synthesis to GDS and views on the routed tile's views; whole sign-off run
+     - -34.3 (reroute, global route); -42.6 sign-off with the ECO stage
+     - -436.0 (reroute); -42.9 (ECO stage)
+     - +12.3 ps (reroute); -41.6 ps sign-off at FF
+     - none (reroute)
+     - 0 after 11 router iterations (55 min on 14 threads); sign-off DRC passes
+     - 40,929 cells, die 609.6 x 317.5 um

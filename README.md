@@ -11,47 +11,43 @@ holds 20 SRAMs, the node crossbar and the external ports, on ASAP7 at 1.0 GHz
 
 The RTL of both levels is frozen. The tile is routed, streamed to GDS and
 has its hand-off views, and its whole `signoff run` passes (`SIGNOFF PASS
-rtu_tile`): the tile is signed off. The top is now routed in full, with a
-final database, GDS and views (`runs/top_full_route.rst`): its repaired
-netlist is routed again in full before the detailed route, which ended
-with four M4 spacing violations. Its second whole `signoff run`, with a
-threshold-voltage ECO stage, meets setup and leaves hold, slew, port skew,
-drop, those four violations, the tile's LEF and two items where the
-command cannot list rewired tile scan inputs open, each in
-`signoff/pending`. The RTU as a whole is not signed off.
+rtu_tile`): the tile is signed off. The top was rebuilt from its synthesis
+on the routed tile's views (`runs/top_rebuild.rst`) and is routed with no
+violations, a final database, GDS and views. Its whole `signoff run` ends
+`SIGNOFF FAIL rtu`: equivalence, DRC, LVS, port skew, drop and the tile's
+LEF now pass, and besides pending rows that the rebuild made stale (since
+removed) it fails only on setup (-42.6 ps at SS on three endpoints), which
+now has a pending row; hold, slew and the throughput goal stay open. The
+RTU as a whole is not signed off.
 
 ## Targets and results
 
-The tile's figures come from its whole `signoff run` on the build recorded
-in `runs/scan_rebuild.rst` (stage keys of commit `cb26a02`). The top's come
-from its whole `signoff run` on the final database recorded in
-`runs/top_full_route.rst` (stage keys of `cb26a02` to the clock tree, of
-`c483e2d` for the global route and route repair, of `4db6ae5` from the
-tile clock delay to the names stage, and of `83bd49c` for the ECO stages
-and the final database), from its first run without the ECO stage, from
-its flow stages and from trials recorded there, except where the last
-column names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
+The tile's and the top's figures come from the build recorded in
+`runs/top_rebuild.rst` (stage keys of commit `a1d165e`), from each
+level's whole `signoff run` with `--record` on it and from the project's
+checks on its final databases, except where the last column names
+another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/scan_rebuild.rst` |
-| Core clock, top | 1.0 GHz | +0.0 ps WNS at SS at sign-off with the ECO stage (its second whole run, slack check), against -76.4 ps without it; flat into the tiles on the final top -71.1 ps (open) | `runs/top_full_route.rst` |
-| Hold at FF | met | tile +4.0 ps (sign-off); top -19.8 ps at FF in the functional mode and -57.3 ps at SS in the shift mode at sign-off; flat -19.8 ps, the same path (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
+| Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/top_rebuild.rst` |
+| Core clock, top | 1.0 GHz | -42.6 ps WNS at SS at sign-off with the ECO stage (3 endpoints, SRAM write data from the intake; open); flat into the tiles -12.8 ps on crossbar lanes, and -344.7 ps from a scan port into tile SI pins that the flat session does not cut (open) | `runs/top_rebuild.rst` |
+| Hold at FF | met | tile +4.0 ps (sign-off); top -41.6 ps at FF on scan links in both modes (open); flat -41.6 ps, the same path | `runs/top_rebuild.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
-| Top size | about 17,000 cells | 32,543 placed, 36,334 routed (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
-| Tile utilization | 58% | 58.2% placed | `make check-floorplan` |
+| Top size | about 17,000 cells | 36,269 placed, 40,929 before the detailed route (open) | `runs/top_rebuild.rst` |
+| Tile utilization | 58% | 58.2% placed (65.3% of the core with clock tree, repairs and hold buffers) | `make check-floorplan`, `check-final` |
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off (its own registers): mean arrival 472.5 ps at SS, skew 183.8 ps, port skew 134.8 ps against 50; flat on the final top 304.6 to 607.4 ps, mean 525.6 ps, skew 302.7 ps (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
-| SLVT share | at most 35% | tile 7.1% placed, 8.5% routed; top 8.4% placed, 12.0% on the final database with the ECO stage | `make check-floorplan`, `check-floorplan-top`, `check-final` |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 2.134% VDD, 2.190% VSS at sign-off (open) | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
-| Power | | tile 16.68 mW on the sustained workload at TT; top 271.6 mW, 251.5 mW of it in the tiles and SRAMs | `runs/scan_rebuild.rst`, `runs/top_full_route.rst` |
-| Top global route | no overflow | none on the repaired netlist routed again in full (10 extra congestion iterations, 33.5 min); 4,522 M6 gcells over the macro row hold more guides than free tracks, against 18,373 after the incremental routes | `runs/top_full_route.rst` |
-| Top DRC and routing | clean | DRC deck passes on 391 of 1,952 windows, LVS passes; the detailed route left 4 M4 spacing violations, which sign-off's routing check counts (open) | `runs/top_full_route.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off: port skew 36.8 ps at SS against 50; flat on the final top 275.6 to 562.3 ps, mean 524.3 ps, skew 286.7 ps (open: the SRAMs come early) | `runs/scan_rebuild.rst`, `runs/top_rebuild.rst` |
+| SLVT share | at most 35% | tile 8.5%, top 11.7% on the final databases | `make check-final` |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 1.455% VDD, 1.509% VSS at sign-off; 1.685% in all | `runs/top_rebuild.rst`, `make check-ir-split` |
+| Power | | tile 16.68 mW on the sustained workload at TT; top 272.1 mW with the tiles and SRAMs | `runs/top_rebuild.rst` |
+| Top global route | no overflow | none on the repaired netlist routed again in full (33.6 min); 3,685 M6 gcells hold more guides than free tracks | `runs/top_rebuild.rst` |
+| Top DRC and routing | clean | detailed route to 0 violations in 11 iterations; DRC deck passes on 391 of 1,952 windows, LVS passes | `runs/top_rebuild.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Mutants | 85% (70% in control logic) | top 93.3% (90%), tile 96.7% (95%); tile from the top's bench alone 86.7% (80%) | `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush and scan-path proof pass on the rebuilt tile's final netlist | `runs/scan_rebuild.rst` |
@@ -78,61 +74,59 @@ Closed:
   `runs/signoff.csv`): bench, coverage, mutants, gate-level simulation,
   equivalence, crossings, timing in both modes at SS, TT and FF,
   electrical, DRC, the LVS trace, power and IR drop among them.
+- On the rebuilt top, sign-off's equivalence, rtl, DRC, LVS, routing,
+  port skew, drop, grid, gate-level and crossings checks pass, and the
+  project's floorplan, drop split and final-database checks pass
+  (`runs/top_rebuild.rst`).
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay,
   floorplan targets, drop split, top feed points, spine track budget.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The top's first whole `signoff run` (`SIGNOFF FAIL rtu`, 17 checks
-  passed, DRC and LVS among them) fails on setup (-76.4 ps, SRAM write
-  data from the intake), hold (-19.8 ps at FF; -57.3 ps in the shift mode,
-  which the flow's repair never sees), 73 pins over the slew limit, port
-  skew (134.8 ps against 50), drop (2.19% against the top's 2%), the four
-  M4 spacing violations that the detailed route left between back-to-back
-  stack banks, the tile's LEF (the top kept the placement-stage abstract),
-  and the 16 tile scan inputs that scan stitching rewires (equiv and rtl,
-  where `[[inserted]]` takes top ports only: a `tool:` row), and `record`,
-  which needs a run with `--record` (`runs/top_full_route.rst`).
-- Fixed since that run, each checked by `signoff run --only` on the
-  same final database with a trial copy of the configuration that holds
-  these entries: the gate-level runs (the bench now switches assertions on
-  when the core reset port first rises, since the top's reset synchronisers
-  leave the tiles' state random for their first edges: 24 of 24 pass),
-  and the structure and crossings entries for the interface's constant and
-  unused bits and the tile's five tied outputs (both pass). The tile's own
-  whole run predates the bench change.
-- The ECO stage (`flow/rtu/eco.tcl`, `eco_apply.tcl`) swaps 81 cells to a
-  faster flavour of the same cell on the routed top. The second whole run,
-  on the final database with it (`--record`, the top's rows of
-  `runs/signoff.csv`), meets setup at SS (+0.0 ps) and ends `SIGNOFF FAIL
-  rtu` with 20 checks passed, slack failed only on the setup row of the
-  pending list that it made stale (removed since; `--only slack` then
-  reads OPEN), and open: equiv, rtl, macros, routing, ir, clocks,
-  electrical, goals. A repair with buffers on the routed top made the
-  detailed router route the whole top again, so hold, slew and the four
-  spacing violations wait for a detailed-route ECO that keeps the other
-  wires, or for a rebuild that reaches the detailed route with them met.
-- Flat timing on the final top (`make check-flat`): -71.1 ps WNS at SS
-  on crossbar paths into the tiles, which sign-off on the tile's Liberty
-  view reads as met, and -19.8 ps hold at FF (the scan input that
-  sign-off names too). The view's setup and hold are scalars computed at
-  the port driver's slew, and lanes reach the tile pins with up to 450 ps
-  of slew into the tile's input delay cells; the view needs a slew limit
-  on its inputs. The top's scan flush (16 chains, 77,324 flops), the
-  floorplan, spine, scan-path and four-state checks pass on the final
-  netlists; the drop split reads 2.190% at the top against its 2%
-  (`make check-ir-split`).
-- Flat clock skew on the final top: 302.7 ps against 100 ps, and the
-  latest sink at 607.4 ps against 595 ps, since the SRAMs hang four levels
-  up the register tree (from 304.6 ps) and the merge unit's registers
-  come last. With two levels the
-  SRAMs fall within the registers' spread at the clock-tree stage, and
-  that stage's WNS goes from -23.6 to -57.8 ps (a trial).
-- The top's database names 41 nets as the clock buffers that drive them
-  until the names stage after the detailed route; the detailed-route
-  stage's own report therefore reads the tile clock tree without wires
-  (-183.6 ps), and the stage belongs just after the clock tree.
+- The top's whole `signoff run` on the rebuilt top (`SIGNOFF FAIL rtu`,
+  21 checks passed, equivalence, rtl, DRC, LVS, port skew and drop among
+  them) failed on setup and on seven pending rows that the rebuild made
+  stale: the two `tool:` rows for the rewired tile scan inputs (the
+  chains are now turned so that each `scan_in` port feeds its tile as in
+  the RTL, and equivalence passes), the undecided registers, port skew,
+  the tile's LEF, the M4 spacing violations and the drop. Those rows are
+  removed, and setup has a row. `signoff run --only
+  slack,electrical,clocks,macros,rtl,routing,ir` on the same database with
+  the updated list then read OPEN for slack and electrical and PASS for
+  rtl (`runs/top_rebuild.rst`); the whole run has not been repeated on
+  the updated list.
+- Setup at SS: -42.6 ps on three endpoints, from the intake into the
+  write data of `g_pair[3]`'s ray-state bank, whose clock pin hangs four
+  levels up the register tree; the ECO stage's flavour swaps took it from
+  -61.5 ps.
+- Hold: -41.6 ps at FF on 82 scan-link endpoints in both modes. The
+  global routes read +12.3 ps after a repair with a 15 ps margin; where
+  the extracted top loses the rest was not traced. The reset ports'
+  shift-mode hold is met now.
+- Slew: 67 pins over the limit at SS. Seven, up to 1,362 ps, are on the
+  net of `scan_mode`'s inverter, which no repair sees because both modes
+  hold `scan_mode` at a constant (the tile lifts that case analysis for
+  `scan_en` in its placement stage; the top does not yet); the rest reach
+  up to 471 ps.
+- Flat timing on the rebuilt top (`make check-flat`): the crossbar lanes
+  into the tiles read -12.8 ps at worst at SS, against -71.1 ps before the
+  50 ps slew limit on the tile inputs. The worst flat path, -344.7 ps,
+  runs from the `scan_in[10]` port to SI pins inside a tile: the
+  constraints cut the tile scan inputs with `set_false_path -to` the tile
+  pins, which a flat session takes as hierarchical pins and does not cut.
+  Flat hold at FF is -41.6 ps, the scan link that sign-off names. The
+  check read the tile's netlist from a file written from the tile's
+  sign-off layout database, since the tile's sign-off folder held no
+  netlist after its run.
+- Flat clock skew: 286.7 ps against 100 ps (latest sink 562.3 ps, now
+  within 595 ps), since the SRAMs hang four levels up the register tree
+  and come early (from 275.6 ps). With two levels the SRAMs fell within
+  the registers' spread at the clock-tree stage of the earlier build, and
+  that stage's WNS went from -23.6 to -57.8 ps (a trial).
+- The full reroute before the detailed route routes every net again and
+  repairs nothing: it took setup from +1.3 ps after the second repair to
+  -34.3 ps on the global routes.
 - The rebuilt tile meets setup by 0.3 ps and hold by 4.0 ps at sign-off,
   which leaves no margin for the flat timing of the top.
 - The throughput goal of 2.0 nodes per cycle equals the design's capacity
@@ -147,15 +141,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   sign-off of the top (`0a9e008`), because since the top reads the routed
   tile's views from the floorplan on, nothing in `make ci` built the
   tile's placement-stage abstract that those two steps read; both now
-  depend on it.
-- The top's rebuild with the routed tile's views, the 50 ps slew limit
-  on the tile's inputs, the turned scan chains, the renamed clock nets,
-  the repair margins, the stack-bank gap, the denser M7 straps and the
-  clock-tree clustering setting (commits `ebec2a4`, `0359fbc`) has not yet
-  run past the clock-tree stage, so none of the top's open rows is
-  cleared by it yet; the figures above are still those of the earlier
-  build. The tile was rebuilt from these commits to GDS and views, and
-  its whole `signoff run` has not run on that rebuild.
+  depend on it. CI has not run on the commits after `c71be16`.
+- A whole build from an empty build folder (both levels to GDS, views and
+  sign-off) took about 5 h 20 min on this machine, most of a working
+  session.
 
 ## Using the repository
 
