@@ -301,6 +301,14 @@ all). ``make check-final`` passes on both final databases (tile core
 utilization 65.3%, SLVT 8.5% of 45,809 cells; top SLVT 11.7% of 40,929
 cells, die aspect 1.920, widest channel 11.664 um).
 
+``make scan-flush check-scan-paths check-spine`` passes on the rebuilt
+final netlists (5 min 52 s)::
+
+   SCAN FLUSH PASS: rtu_tile, 4 chains, 9123 scan flops, 51 s
+   SCAN FLUSH PASS: rtu, 16 chains, 77324 scan flops, 280 s
+   PASS: every scan input reaches only SI pins enabled by scan_en
+   SPINE TRACKS CHECK PASSED
+
 ``make check-flat`` read the tile's netlist from a file written from the
 tile's sign-off layout database with the same physical-only cells left
 out, since the tile's sign-off folder held no ``layout/final.v`` after

@@ -50,7 +50,7 @@ parasitics.
 | Top DRC and routing | clean | detailed route to 0 violations in 11 iterations; DRC deck passes on 391 of 1,952 windows, LVS passes | `runs/top_rebuild.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Mutants | 85% (70% in control logic) | top 93.3% (90%), tile 96.7% (95%); tile from the top's bench alone 86.7% (80%) | `runs/mutants.rst` |
-| Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush and scan-path proof pass on the rebuilt tile's final netlist | `runs/scan_rebuild.rst` |
+| Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush (77,324 flops at the top) and scan-path proof pass on the rebuilt final netlists | `runs/top_rebuild.rst` |
 
 ## Status
 
