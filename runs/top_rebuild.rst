@@ -293,6 +293,21 @@ tile's placement stage lifts that case analysis for ``scan_en``; the
 top's stages do not yet), and the rest up to 471 ps. Those rows were
 rewritten with the new figures.
 
+With the list updated, ``signoff run signoff/rtu.toml -j 14 --only
+slack,electrical,clocks,macros,rtl,routing,ir`` on the same database
+(its own ``--out``) read::
+
+   OPEN  electrical   7 of 13 items passed, 150 s
+   OPEN  slack        29 of 36 items passed, 151 s
+   PASS  rtl          7 of 7 items passed, 159 s
+   PASS  macros       19 of 19 items passed, 307 s
+   PASS  clocks       16 of 16 items passed, 405 s
+   PASS  routing      6 of 6 items passed, 815 s
+   PASS  ir           2 of 2 items passed, 978 s
+   SIGNOFF PARTIAL rtu (not signed off): 5 passed; open: slack, electrical; not run: ...
+
+The whole run has not been repeated on the updated list.
+
 Project checks
 --------------
 

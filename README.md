@@ -94,8 +94,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   removed, and setup has a row. `signoff run --only
   slack,electrical,clocks,macros,rtl,routing,ir` on the same database with
   the updated list then read OPEN for slack and electrical and PASS for
-  rtl (`runs/top_rebuild.rst`); the whole run has not been repeated on
-  the updated list.
+  the other five (`SIGNOFF PARTIAL rtu`, `runs/top_rebuild.rst`); with
+  the goal's row, every miss of the whole run is now on the list, but the
+  whole run has not been repeated on it, so `SIGNOFF OPEN` is not yet
+  the command's own verdict.
 - Setup at SS: -42.6 ps on three endpoints, from the intake into the
   write data of `g_pair[3]`'s ray-state bank, whose clock pin hangs four
   levels up the register tree; the ECO stage's flavour swaps took it from
