@@ -16,7 +16,14 @@ source flow/rtu/route_settings.tcl
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
+# Both modes hold scan_en and scan_mode at a constant, so a repair under
+# the constraints sees no slew on the nets that they drive: at the last
+# sign-off the net of scan_mode's inverter had 1,362 ps at SS. The case
+# analysis is lifted for the design repair only, as the tile's placement
+# stage does for its scan enable.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 repair_hold $hold_margin
 
