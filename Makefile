@@ -314,9 +314,9 @@ endef
 
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl flow/rtu/scan_order.tcl flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
-$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb,flow/rtu/margins.tcl))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
-$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb))
+$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb,flow/rtu/margins.tcl))
 # The repairs route what they change incrementally, and the router then
 # keeps the other nets where they lie: after the route repair, 18,373 M6
 # gcells over the macro row held more guides than free tracks, against
@@ -336,7 +336,19 @@ $(TOP)/keys/eco_apply.key: $(TOP)/keys/eco.key $(TILE)/keys/views.key FORCE
 	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_apply.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT))
 $(TOP)/12_eco.odb: $(TOP)/keys/eco_apply.key $(TOP)/11_names.odb $(TOP)/12_eco_swaps.txt $(TILE_ROUTED_VIEWS)
 	$(call openroad_stage,rtu,eco_apply,flow/rtu/eco_apply.tcl,$(TOP)/11_names.odb,$(TOP_ENV) FLOW_SWAPS=$(TOP)/12_eco_swaps.txt)
-$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_apply,$(TOP)/12_eco.odb))
+# Timing ECO on the extracted routes: the eco_extract stage writes the
+# extracted wires of the swapped database to a file in a session of its
+# own, and eco_repair reads them, repairs slew, setup and hold, places the
+# new and resized cells and routes the nets that they touch.
+$(TOP)/keys/eco_extract.key: $(TOP)/keys/eco_apply.key $(TILE)/keys/views.key FORCE
+	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_extract.tcl $(TOP_LAYOUT))
+$(TOP)/12_eco.spef: $(TOP)/keys/eco_extract.key $(TOP)/12_eco.odb $(TILE_ROUTED_VIEWS)
+	$(call openroad_stage,rtu,eco_extract,flow/rtu/eco_extract.tcl,$(TOP)/12_eco.odb,$(TOP_ENV))
+$(TOP)/keys/eco_repair.key: $(TOP)/keys/eco_extract.key $(TILE)/keys/views.key FORCE
+	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
+$(TOP)/13_eco_repair.odb: $(TOP)/keys/eco_repair.key $(TOP)/12_eco.odb $(TOP)/12_eco.spef $(TILE_ROUTED_VIEWS)
+	$(call openroad_stage,rtu,eco_repair,flow/rtu/eco_repair.tcl,$(TOP)/12_eco.odb,$(TOP_ENV) FLOW_SPEF=$(TOP)/12_eco.spef,$(TOP_ROUTE_CORES))
+$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_repair,$(TOP)/13_eco_repair.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
@@ -354,7 +366,7 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-eco-repair top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
@@ -363,6 +375,7 @@ top-clock-repair: $(TOP)/10_clock_repair.odb
 top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-eco: $(TOP)/12_eco.odb
+top-eco-repair: $(TOP)/13_eco_repair.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_ROUTED_VIEWS)

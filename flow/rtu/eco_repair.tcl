@@ -1,0 +1,225 @@
+# rtu timing ECO on the routed top: slew, setup and hold
+#
+# The repairs before the detailed route judge wires by the global router's
+# estimate. On the last routed top, extracted, setup missed by 42.6 ps at
+# SS on SRAM write data, hold by 41.6 ps at FF on 82 scan links (+12.3 ps
+# on the global routes), and 67 pins broke the slew limit, seven of them
+# on the net of scan_mode's inverter, which no repair had seen because
+# both modes hold scan_mode at a constant. The threshold-voltage swaps of
+# the ECO stage cannot add delay or split a long wire, so this stage
+# repairs on the extracted wires, places the new and resized cells, and
+# routes the nets that they touch.
+#
+# The wires come from the file of the ECO extraction stage, not from an
+# extraction in this session: extraction reorders the routed wires, and a
+# first trial that extracted in the repair's own session left the detailed
+# router routing the whole top again.
+
+source flow/common/open.tcl
+open_stage {slow fast} 1
+source flow/rtu/route_settings.tcl
+source flow/rtu/extract.tcl
+source flow/rtu/margins.tcl
+
+# Margins on the extracted wires, in ps and percent
+# Timing on the extracted wires in a session equalled sign-off's at the
+# last build (-42.6 ps at the ECO apply stage and at sign-off), so the
+# margins are small.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+proc read_eco_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+  }
+  # Port budgets count from the mean clock arrival on these wires
+  read_sdc $::env(FLOW_SDC)
+}
+
+proc slew_violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -violators -corner $corner \
+      > $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).$corner.slew.rpt
+    set file [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).$corner.slew.rpt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {\(VIOLATED\)} $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
+proc eco_line {label} {
+  set line [format "ECO %s: WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps, TNS %.1f ps at FF, %d slew or capacitance violations at SS and FF" \
+    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [slew_violations]]
+  puts $line
+  return $line
+}
+
+read_eco_parasitics
+set lines [list [eco_line start]]
+
+# Repair
+remove_fillers
+set before {}
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Useful skew at the SRAMs
+# The SRAMs' clock pins hang four levels up the register tree and are
+# clocked before the registers. On the last routed top, g_pair[3]'s
+# ray-state bank missed setup on its write data by 42.6 ps, from intake
+# registers clocked 132 ps later over a long buffered wire, while its
+# read data had 455 ps to spare. An SRAM whose inputs have less than the
+# target slack and whose outputs have plenty gets buffers on its clock
+# pin, one at a time, until its inputs reach the target or its outputs
+# come within a buffer's delay (about 30 ps at most) of the floor. Hold at
+# its inputs is repaired below.
+set skew_target 40
+set skew_floor 150
+set skew_buffer BUFx12_ASAP7_75t_SL
+set skew_most 6
+proc pin_worst_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set skew_lines {}
+set skew_count 0
+foreach inst [[block] getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != $sram_clock_pin"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set in_slack [pin_worst_slack $inputs]
+  set out_slack [pin_worst_slack $outputs]
+  set start [list $in_slack $out_slack]
+  set added 0
+  while {$in_slack < $skew_target && $out_slack > $skew_floor + 30 && $added < $skew_most} {
+    set iterm [$inst findITerm $sram_clock_pin]
+    lassign [$iterm getAvgXY] found x y
+    incr skew_count
+    insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_skew_$skew_count -net_name sram_skew_$skew_count
+    incr added
+    set in_slack [pin_worst_slack $inputs]
+    set out_slack [pin_worst_slack $outputs]
+  }
+  if {$added} {
+    set line [format "ECO useful skew: %s clock pin %d buffers later; inputs %.1f to %.1f ps, outputs %.1f to %.1f ps at SS" \
+      $name $added [lindex $start 0] $in_slack [lindex $start 1] $out_slack]
+    puts $line
+    lappend skew_lines $line
+  }
+}
+
+tile_margins 1
+# Both modes hold scan_en and scan_mode at a constant, so the case analysis
+# is lifted for the design repair, as in the route repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin
+# The reset ports' hold as the shift mode times it (see the route repair)
+unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
+repair_hold $eco_hold_margin
+tile_margins 0
+read_sdc $::env(FLOW_SDC)
+lappend lines {*}$skew_lines
+lappend lines [eco_line "repaired, before the new nets are routed"]
+
+# Place new and resized cells; every other cell stays where it is
+set kept {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Fill again, as the detailed-route stage does
+set masters {}
+foreach cell $fill_cells {
+  foreach vt $::env(FLOW_VT) {
+    lappend masters [regsub {_[A-Z]+$} $cell _[dict get $vt_tags $vt]]
+  }
+}
+filler_placement $masters
+check_placement -verbose
+global_connect
+
+# Take the wires off every net of a new or resized cell
+set changed {}
+set added 0
+set resized 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [$master getName]} continue
+    incr resized
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name master} $before {
+  if {[[block] findInst $name] eq "NULL" && ![regexp {^(FILLER|DECAP)} $master]} {
+    incr removed
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set count_line "ECO: $added cells added, $resized resized, $removed removed, [dict size $changed] nets to route"
+puts $count_line
+lappend lines $count_line
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco_repair.rpt
+
+# Route the changed nets
+# Every other net keeps its wires, so the router's first iterations route
+# only the nets without any.
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_repair_drc.rpt -droute_end_iter 64 -verbose 1
+save_stage
+
+# Timing on the new wires, extracted after the database is written
+read_extracted_parasitics
+lappend lines [eco_line routed]
+report_stage 3 extracted
+report_clock_tree
+set summary [open $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).summary a]
+puts $summary [join $lines \n]
+close $summary
