@@ -314,9 +314,9 @@ endef
 
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl flow/rtu/scan_order.tcl flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
-$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb,flow/rtu/margins.tcl))
+$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
-$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb,flow/rtu/margins.tcl))
+$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb))
 # The repairs route what they change incrementally, and the router then
 # keeps the other nets where they lie: after the route repair, 18,373 M6
 # gcells over the macro row held more guides than free tracks, against
@@ -345,7 +345,7 @@ $(TOP)/keys/eco_extract.key: $(TOP)/keys/eco_apply.key $(TILE)/keys/views.key FO
 $(TOP)/12_eco.spef: $(TOP)/keys/eco_extract.key $(TOP)/12_eco.odb $(TILE_ROUTED_VIEWS)
 	$(call openroad_stage,rtu,eco_extract,flow/rtu/eco_extract.tcl,$(TOP)/12_eco.odb,$(TOP_ENV))
 $(TOP)/keys/eco_repair.key: $(TOP)/keys/eco_extract.key $(TILE)/keys/views.key FORCE
-	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
+	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
 $(TOP)/13_eco_repair.odb: $(TOP)/keys/eco_repair.key $(TOP)/12_eco.odb $(TOP)/12_eco.spef $(TILE_ROUTED_VIEWS)
 	$(call openroad_stage,rtu,eco_repair,flow/rtu/eco_repair.tcl,$(TOP)/12_eco.odb,$(TOP_ENV) FLOW_SPEF=$(TOP)/12_eco.spef,$(TOP_ROUTE_CORES))
 $(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_repair,$(TOP)/13_eco_repair.odb))

@@ -20,22 +20,48 @@ open_stage {slow fast} 1
 source flow/rtu/route_settings.tcl
 source flow/rtu/extract.tcl
 source flow/rtu/margins.tcl
+source flow/common/eco.tcl
 
 # Margins on the extracted wires, in ps and percent
-# Timing on the extracted wires in a session equalled sign-off's at the
-# last build (-42.6 ps at the ECO apply stage and at sign-off), so the
-# margins are small.
-set eco_setup_margin 5
-set eco_hold_margin 5
+# Unchanged nets keep their extracted wires; the nets that the repairs
+# make or change are estimated from placement, which reads short of the
+# routed wire, so setup keeps more margin than hold.
+set eco_setup_margin 10
+set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# Parasitics
+# Placement estimates first, then the extracted wires over them: the
+# resizer estimates from placement each net that it makes or changes and
+# every other net keeps its extracted wire. With the extracted wires alone
+# the resizer has no model for a changed net ("EST-0027 ... Using wire
+# load models", that is no wire at all): in a trial it put a BUFx2 on
+# 42 fF of crossbar wire, and the routed top read -61.9 ps where the
+# session had read -36.9 ps.
 proc read_eco_parasitics {} {
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_SPEF)
   }
   # Port budgets count from the mean clock arrival on these wires
   read_sdc $::env(FLOW_SDC)
+}
+
+# Load pins over their slew limit at SS, as the constraints report them
+proc slew_violating_loads {} {
+  set file $::env(FLOW_REPORTS)/$::env(FLOW_STAGE).long_wires.rpt
+  report_check_types -max_slew -violators -corner slow > $file
+  set stream [open $file]
+  set loads {}
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    lappend loads $pin
+  }
+  close $stream
+  return $loads
 }
 
 proc slew_violations {} {
@@ -62,16 +88,15 @@ proc eco_line {label} {
   return $line
 }
 
+# Repair
+# The incremental global route starts ahead of the placement estimates,
+# as in the tile's ECO: started after them, the first inserted buffer
+# stopped the session with EST-0104 (inconsistent parasitics state).
+remove_fillers
+set before [instance_masters]
+global_route -start_incremental
 read_eco_parasitics
 set lines [list [eco_line start]]
-
-# Repair
-remove_fillers
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 
 # Useful skew at the SRAMs
 # The SRAMs' clock pins hang four levels up the register tree and are
@@ -127,6 +152,31 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Long wires
+# On the last routed top most slew violations were single loads 90 to
+# 110 um from a BUFx3 (up to 471 ps at SS), which the global-route
+# estimate with a 20% margin had passed and which a repair on estimated
+# wires would pass again. Each such load gets a buffer halfway along the
+# wire from its driver; loads of a net with more than four pins are left
+# to the design repair below (the scan controls' nets among them).
+set long_wire_buffer BUFx6f_ASAP7_75t_L
+set long_wire_count 0
+set long_wire_loads [slew_violating_loads]
+foreach pin $long_wire_loads {
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net]] > 5} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x1 y1
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
+  incr long_wire_count
+  insert_buffer -buffer_cell $long_wire_buffer -load_pins $pin \
+    -location [list [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]] [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]] \
+    -buffer_name long_wire_$long_wire_count -net_name long_wire_$long_wire_count
+}
+lappend skew_lines "ECO long wires: [llength $long_wire_loads] load pins over the slew limit at SS, $long_wire_count buffered halfway"
+puts [lindex $skew_lines end]
+
 tile_margins 1
 # Both modes hold scan_en and scan_mode at a constant, so the case analysis
 # is lifted for the design repair, as in the route repair.
@@ -145,66 +195,12 @@ read_sdc $::env(FLOW_SDC)
 lappend lines {*}$skew_lines
 lappend lines [eco_line "repaired, before the new nets are routed"]
 
-# Place new and resized cells; every other cell stays where it is
-set kept {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-
-# Fill again, as the detailed-route stage does
-set masters {}
-foreach cell $fill_cells {
-  foreach vt $::env(FLOW_VT) {
-    lappend masters [regsub {_[A-Z]+$} $cell _[dict get $vt_tags $vt]]
-  }
-}
-filler_placement $masters
-check_placement -verbose
-global_connect
+# Place new and resized cells, and fill the rows again
+place_changed $before
+fill_rows
 
 # Take the wires off every net of a new or resized cell
-set changed {}
-set added 0
-set resized 0
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [$master getName]} continue
-    incr resized
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name master} $before {
-  if {[[block] findInst $name] eq "NULL" && ![regexp {^(FILLER|DECAP)} $master]} {
-    incr removed
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set count_line "ECO: $added cells added, $resized resized, $removed removed, [dict size $changed] nets to route"
+set count_line [clear_changed_wires $before]
 puts $count_line
 lappend lines $count_line
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco_repair.rpt
