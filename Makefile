@@ -336,19 +336,27 @@ $(TOP)/keys/eco_apply.key: $(TOP)/keys/eco.key $(TILE)/keys/views.key FORCE
 	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_apply.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT))
 $(TOP)/12_eco.odb: $(TOP)/keys/eco_apply.key $(TOP)/11_names.odb $(TOP)/12_eco_swaps.txt $(TILE_ROUTED_VIEWS)
 	$(call openroad_stage,rtu,eco_apply,flow/rtu/eco_apply.tcl,$(TOP)/11_names.odb,$(TOP_ENV) FLOW_SWAPS=$(TOP)/12_eco_swaps.txt)
-# Timing ECO on the extracted routes: the eco_extract stage writes the
-# extracted wires of the swapped database to a file in a session of its
-# own, and eco_repair reads them, repairs slew, setup and hold, places the
-# new and resized cells and routes the nets that they touch.
-$(TOP)/keys/eco_extract.key: $(TOP)/keys/eco_apply.key $(TILE)/keys/views.key FORCE
-	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_extract.tcl $(TOP_LAYOUT))
-$(TOP)/12_eco.spef: $(TOP)/keys/eco_extract.key $(TOP)/12_eco.odb $(TILE_ROUTED_VIEWS)
-	$(call openroad_stage,rtu,eco_extract,flow/rtu/eco_extract.tcl,$(TOP)/12_eco.odb,$(TOP_ENV))
-$(TOP)/keys/eco_repair.key: $(TOP)/keys/eco_extract.key $(TILE)/keys/views.key FORCE
-	$(call stamp,$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
-$(TOP)/13_eco_repair.odb: $(TOP)/keys/eco_repair.key $(TOP)/12_eco.odb $(TOP)/12_eco.spef $(TILE_ROUTED_VIEWS)
-	$(call openroad_stage,rtu,eco_repair,flow/rtu/eco_repair.tcl,$(TOP)/12_eco.odb,$(TOP_ENV) FLOW_SPEF=$(TOP)/12_eco.spef,$(TOP_ROUTE_CORES))
-$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_repair,$(TOP)/13_eco_repair.odb))
+# Timing ECO on the extracted routes, in two rounds: each round's extract
+# stage writes the extracted wires of its input to a file in a session of
+# its own, and its repair stage reads them, repairs slew, setup and hold,
+# places the new and resized cells and routes the nets that they touch.
+# The second round repairs what the first round's new routes broke: in
+# the first build with one round, the extracted top read -46.8 ps where
+# the repair's session had read +10.7 ps.
+# top_eco_round(extract stage, repair stage, previous stage, input, wires, output)
+define top_eco_round
+$(TOP)/keys/$(1).key: $(TOP)/keys/$(3).key $(TILE)/keys/views.key FORCE
+	$$(call stamp,$$< $(TILE)/keys/views.key flow/rtu/eco_extract.tcl $(TOP_LAYOUT))
+$(5): $(TOP)/keys/$(1).key $(4) $(TILE_ROUTED_VIEWS)
+	$$(call openroad_stage,rtu,$(1),flow/rtu/eco_extract.tcl,$(4),$(TOP_ENV))
+$(TOP)/keys/$(2).key: $(TOP)/keys/$(1).key $(TILE)/keys/views.key FORCE
+	$$(call stamp,$$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
+$(6): $(TOP)/keys/$(2).key $(4) $(5) $(TILE_ROUTED_VIEWS)
+	$$(call openroad_stage,rtu,$(2),flow/rtu/eco_repair.tcl,$(4),$(TOP_ENV) FLOW_SPEF=$(5),$(TOP_ROUTE_CORES))
+endef
+$(eval $(call top_eco_round,eco_extract,eco_repair,eco_apply,$(TOP)/12_eco.odb,$(TOP)/12_eco.spef,$(TOP)/13_eco_repair.odb))
+$(eval $(call top_eco_round,eco_extract2,eco_repair2,eco_repair,$(TOP)/13_eco_repair.odb,$(TOP)/13_eco_repair.spef,$(TOP)/14_eco_repair2.odb))
+$(eval $(call top_routed_stage,final,final.odb,flow/common/final.tcl,eco_repair2,$(TOP)/14_eco_repair2.odb))
 
 $(TOP)/final.gds: $(TOP)/keys/final.key $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_gds,rtu,$(TOP),$(TOP_VT),$(abspath $(TILE)/final.gds),$(SRAM_LEFS) $(abspath $(TILE)/views/rtu_tile.lef),fakeram.*)
@@ -375,7 +383,7 @@ top-clock-repair: $(TOP)/10_clock_repair.odb
 top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-eco: $(TOP)/12_eco.odb
-top-eco-repair: $(TOP)/13_eco_repair.odb
+top-eco-repair: $(TOP)/14_eco_repair2.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_ROUTED_VIEWS)

@@ -153,28 +153,42 @@ foreach inst [[block] getInsts] {
 }
 
 # Long wires
-# On the last routed top most slew violations were single loads 90 to
-# 110 um from a BUFx3 (up to 471 ps at SS), which the global-route
-# estimate with a 20% margin had passed and which a repair on estimated
-# wires would pass again. Each such load gets a buffer halfway along the
-# wire from its driver; loads of a net with more than four pins are left
-# to the design repair below (the scan controls' nets among them).
+# On the last routed top most slew violations were loads 90 to 110 um from
+# their driver (up to 471 ps at SS), which the global-route estimate with
+# a 20% margin had passed and which a repair on estimated wires would pass
+# again. The violating loads of each net get one buffer, halfway from the
+# driver to their centre, which drives them. A first version that left
+# nets of more than five pins alone passed over 25 mux inputs on crossbar
+# nets at up to 378 ps. Nets with more than 16 violating loads, such as
+# those of the scan controls, are left to the design repair below.
 set long_wire_buffer BUFx6f_ASAP7_75t_L
 set long_wire_count 0
 set long_wire_loads [slew_violating_loads]
+set long_wire_nets {}
+set long_wire_net_of {}
 foreach pin $long_wire_loads {
   set net [get_nets -of_objects $pin]
-  if {[llength [get_pins -of_objects $net]] > 5} continue
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  dict lappend long_wire_nets [get_full_name $net] $pin
+  dict set long_wire_net_of [get_full_name $net] $net
+}
+dict for {name loads} $long_wire_nets {
+  if {[llength $loads] > 16} continue
+  set driver [get_pins -quiet -of_objects [dict get $long_wire_net_of $name] -filter "direction == output"]
   if {[llength $driver] != 1} continue
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x1 y1
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x2 y2
+  set x2 0
+  set y2 0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set x2 [expr {$x2 + double($x) / [llength $loads]}]
+    set y2 [expr {$y2 + double($y) / [llength $loads]}]
+  }
   incr long_wire_count
-  insert_buffer -buffer_cell $long_wire_buffer -load_pins $pin \
-    -location [list [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]] [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]] \
+  insert_buffer -buffer_cell $long_wire_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {round(($x1 + $x2) / 2)}]] [ord::dbu_to_microns [expr {round(($y1 + $y2) / 2)}]]] \
     -buffer_name long_wire_$long_wire_count -net_name long_wire_$long_wire_count
 }
-lappend skew_lines "ECO long wires: [llength $long_wire_loads] load pins over the slew limit at SS, $long_wire_count buffered halfway"
+lappend skew_lines "ECO long wires: [llength $long_wire_loads] load pins over the slew limit at SS on [dict size $long_wire_nets] nets, $long_wire_count buffers"
 puts [lindex $skew_lines end]
 
 tile_margins 1
