@@ -190,3 +190,12 @@ and fill.
      - none (reroute)
      - 0 after 11 router iterations (55 min on 14 threads); sign-off DRC passes
      - 40,929 cells, die 609.6 x 317.5 um
+   * - ``top_eco``
+     - rtu
+     - timing ECO in two rounds on the routed top of ``top_rebuild``, final, GDS, views; whole sign-off run
+     - -42.4 (sign-off; the ECO sessions read +10.7 and +11.5 before routing)
+     - -237.6 (second round)
+     - +8.7 ps sign-off at FF
+     - not run (incremental routes)
+     - 0 after 7 and 5 router iterations; sign-off DRC passes
+     - 41,162 cells, die 609.6 x 317.5 um

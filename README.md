@@ -12,42 +12,45 @@ holds 20 SRAMs, the node crossbar and the external ports, on ASAP7 at 1.0 GHz
 The RTL of both levels is frozen. The tile is routed, streamed to GDS and
 has its hand-off views, and its whole `signoff run` passes (`SIGNOFF PASS
 rtu_tile`): the tile is signed off. The top was rebuilt from its synthesis
-on the routed tile's views (`runs/top_rebuild.rst`) and is routed with no
-violations, a final database, GDS and views. Its whole `signoff run` ends
-`SIGNOFF FAIL rtu`: equivalence, DRC, LVS, port skew, drop and the tile's
-LEF now pass, and besides pending rows that the rebuild made stale (since
-removed) it fails only on setup (-42.6 ps at SS on three endpoints), which
-now has a pending row; hold, slew and the throughput goal stay open. The
-RTU as a whole is not signed off.
+on the routed tile's views (`runs/top_rebuild.rst`), and a timing ECO in
+two rounds on its routed database (`runs/top_eco.rst`) met hold and took
+the slew misses from 67 pins to 2; it is routed with no violations, a
+final database, GDS and views. Its whole `signoff run` on the ECO's
+result ends `SIGNOFF FAIL rtu`, on setup (-42.4 ps at SS on ten crossbar
+endpoints, listed as pending) and on the hold row that the ECO made
+stale (since removed); slew and the throughput goal stay open. The RTU as
+a whole is not signed off.
 
 ## Targets and results
 
-The tile's and the top's figures come from the build recorded in
-`runs/top_rebuild.rst` (stage keys of commit `a1d165e`), from each
-level's whole `signoff run` with `--record` on it and from the project's
-checks on its final databases, except where the last column names
-another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
+The tile's figures come from the build recorded in
+`runs/top_rebuild.rst` (stage keys of commit `a1d165e`); the top's come
+from the same build with the timing ECO of commit `d174687` after it
+(`runs/top_eco.rst`: its stages before the ECO have the same keys). Each
+level's figures are from its whole `signoff run` with `--record` and from
+the project's checks on its final databases, except where the last column
+names another run. Setup is at SS and hold at FF, with 5% derates and 30 ps of
 setup uncertainty, propagated clocks and, at sign-off, extracted
 parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +0.3 ps WNS at SS, sign-off | `runs/top_rebuild.rst` |
-| Core clock, top | 1.0 GHz | -42.6 ps WNS at SS at sign-off with the ECO stage (3 endpoints, SRAM write data from the intake; open); flat into the tiles -12.8 ps on crossbar lanes, and -344.7 ps from a scan port into tile SI pins that the flat session does not cut (open) | `runs/top_rebuild.rst` |
-| Hold at FF | met | tile +4.0 ps (sign-off); top -41.6 ps at FF on scan links in both modes (open); flat -41.6 ps, the same path | `runs/top_rebuild.rst` |
+| Core clock, top | 1.0 GHz | -42.4 ps WNS at SS at sign-off after the timing ECO (10 endpoints, crossbar lanes from `g_node_bank[7]` whose net the ECO routed again; open); flat into the tiles -52.2 ps on those lanes, and -345.1 ps from a scan port into tile SI pins that the flat session does not cut (open) | `runs/top_eco.rst` |
+| Hold at FF | met | tile +4.0 ps (sign-off, `runs/top_rebuild.rst`); top +8.7 ps at sign-off in both modes at every corner, flat +2.4 ps | `runs/top_eco.rst` |
 | Throughput | 2.0 nodes per cycle | 1.9168 (open) | bench `test=workload` |
 | Tile size | about 25,000 cells | 39,533 placed, 45,809 after global route (open) | `runs/scan_rebuild.rst` |
-| Top size | about 17,000 cells | 36,269 placed, 40,929 before the detailed route (open) | `runs/top_rebuild.rst` |
+| Top size | about 17,000 cells | 36,269 placed, 40,929 before the detailed route, 41,162 after the timing ECO (open) | `runs/top_rebuild.rst`, `runs/top_eco.rst` |
 | Tile utilization | 58% | 58.2% placed (65.3% of the core with clock tree, repairs and hold buffers) | `make check-floorplan`, `check-final` |
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off: port skew 36.8 ps at SS against 50; flat on the final top 275.6 to 562.3 ps, mean 524.3 ps, skew 286.7 ps (open: the SRAMs come early) | `runs/scan_rebuild.rst`, `runs/top_rebuild.rst` |
-| SLVT share | at most 35% | tile 8.5%, top 11.7% on the final databases | `make check-final` |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 1.455% VDD, 1.509% VSS at sign-off; 1.685% in all | `runs/top_rebuild.rst`, `make check-ir-split` |
-| Power | | tile 16.68 mW on the sustained workload at TT; top 272.1 mW with the tiles and SRAMs | `runs/top_rebuild.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 245.1 ps at SS, clock skew 40.0 ps, port skew 12.5 ps at sign-off; top at sign-off: the clocks check passes (port skew figure 63.0 ps); flat on the final top 275.5 to 561.2 ps, mean 523.1 ps, skew 285.7 ps (open: the SRAMs come early) | `runs/scan_rebuild.rst`, `runs/top_eco.rst` |
+| SLVT share | at most 35% | tile 8.5%, top 11.8% on the final databases | `make check-final` |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.142% VDD, 0.176% VSS; top 1.511% at sign-off; 1.687% in all | `runs/top_eco.rst`, `make check-ir-split` |
+| Power | | tile 16.68 mW on the sustained workload at TT; top 272.2 mW with the tiles and SRAMs | `runs/top_rebuild.rst`, `runs/top_eco.rst` |
 | Top global route | no overflow | none on the repaired netlist routed again in full (33.6 min); 3,685 M6 gcells hold more guides than free tracks | `runs/top_rebuild.rst` |
-| Top DRC and routing | clean | detailed route to 0 violations in 11 iterations; DRC deck passes on 391 of 1,952 windows, LVS passes | `runs/top_rebuild.rst` |
+| Top DRC and routing | clean | detailed route to 0 violations in 11 iterations, each ECO round's route to 0; sign-off DRC, routing and LVS pass | `runs/top_rebuild.rst`, `runs/top_eco.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI, `make ci` |
 | Mutants | 85% (70% in control logic) | top 93.3% (90%), tile 96.7% (95%); tile from the top's bench alone 86.7% (80%) | `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top with 2 lockup latches; flush (77,324 flops at the top) and scan-path proof pass on the rebuilt final netlists | `runs/top_rebuild.rst` |
@@ -74,58 +77,58 @@ Closed:
   `runs/signoff.csv`): bench, coverage, mutants, gate-level simulation,
   equivalence, crossings, timing in both modes at SS, TT and FF,
   electrical, DRC, the LVS trace, power and IR drop among them.
-- On the rebuilt top, sign-off's equivalence, rtl, DRC, LVS, routing,
-  port skew, drop, grid, gate-level and crossings checks pass, and the
-  project's floorplan, drop split and final-database checks pass
-  (`runs/top_rebuild.rst`).
+- On the top after the timing ECO, sign-off's equivalence, rtl, DRC, LVS,
+  routing, clocks, drop, grid, gate-level, mutants and crossings checks
+  pass, hold is met in both modes at every corner (+8.7 ps at FF) and
+  flat across the hierarchy (+2.4 ps), and the project's floorplan, drop
+  split, scan flush, scan-path, spine and final-database checks pass
+  (`runs/top_eco.rst`).
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay,
   floorplan targets, drop split, top feed points, spine track budget.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The top's whole `signoff run` on the rebuilt top (`SIGNOFF FAIL rtu`,
-  21 checks passed, equivalence, rtl, DRC, LVS, port skew and drop among
-  them) failed on setup and on seven pending rows that the rebuild made
-  stale: the two `tool:` rows for the rewired tile scan inputs (the
-  chains are now turned so that each `scan_in` port feeds its tile as in
-  the RTL, and equivalence passes), the undecided registers, port skew,
-  the tile's LEF, the M4 spacing violations and the drop. Those rows are
-  removed, and setup has a row. `signoff run --only
-  slack,electrical,clocks,macros,rtl,routing,ir` on the same database with
-  the updated list then read OPEN for slack and electrical and PASS for
-  the other five (`SIGNOFF PARTIAL rtu`, `runs/top_rebuild.rst`); with
-  the goal's row, every miss of the whole run is now on the list, but the
-  whole run has not been repeated on it, so `SIGNOFF OPEN` is not yet
-  the command's own verdict.
-- Setup at SS: -42.6 ps on three endpoints, from the intake into the
-  write data of `g_pair[3]`'s ray-state bank, whose clock pin hangs four
-  levels up the register tree; the ECO stage's flavour swaps took it from
-  -61.5 ps.
-- Hold: -41.6 ps at FF on 82 scan-link endpoints in both modes. The
-  global routes read +12.3 ps after a repair with a 15 ps margin; where
-  the extracted top loses the rest was not traced. The reset ports'
-  shift-mode hold is met now.
-- Slew: 67 pins over the limit at SS. Seven, up to 1,362 ps, are on the
-  net of `scan_mode`'s inverter, which no repair sees because both modes
-  hold `scan_mode` at a constant (the tile lifts that case analysis for
-  `scan_en` in its placement stage; the top does not yet); the rest reach
-  up to 471 ps.
-- Flat timing on the rebuilt top (`make check-flat`): the crossbar lanes
-  into the tiles read -12.8 ps at worst at SS, against -71.1 ps before the
-  50 ps slew limit on the tile inputs. The worst flat path, -344.7 ps,
-  runs from the `scan_in[10]` port to SI pins inside a tile: the
-  constraints cut the tile scan inputs with `set_false_path -to` the tile
-  pins, which a flat session takes as hierarchical pins and does not cut.
-  Flat hold at FF is -41.6 ps, the scan link that sign-off names. The
-  check read the tile's netlist from a file written from the tile's
-  sign-off layout database, since the tile's sign-off folder held no
-  netlist after its run.
-- Flat clock skew: 286.7 ps against 100 ps (latest sink 562.3 ps, now
-  within 595 ps), since the SRAMs hang four levels up the register tree
-  and come early (from 275.6 ps). With two levels the SRAMs fell within
-  the registers' spread at the clock-tree stage of the earlier build, and
-  that stage's WNS went from -23.6 to -57.8 ps (a trial).
+- The top's whole `signoff run` after the timing ECO (`SIGNOFF FAIL rtu`,
+  26 checks passed) failed on setup and on the hold row, which the ECO
+  made stale and which is removed. The whole run has not yet been repeated
+  on the updated list.
+- Setup at SS: -42.4 ps on ten endpoints, crossbar lanes from
+  `g_node_bank[7]` into `g_tile[3]` and `u_xbar.node_test_q`. Each ECO
+  round's setup repair changed the net of `wire36973` (a `BUFx16f` whose
+  loads lie about 95 um away); routed again around the other wires, the
+  net read about 40 ps worse than the session's placement estimate (+11
+  ps) in both rounds. The earlier miss, the write data of `g_pair[3]`'s
+  ray-state bank, is met: the ECO delays that SRAM's clock pin by five
+  buffers and `g_pair[2]`'s by two (useful skew).
+- Slew: 2 pins over the limit at SS in both modes (389.2 and 320.9 ps),
+  both driver pins, which the ECO's long-wire step (load pins only) does
+  not take; there were 67 before the ECO.
+- Flat timing (`make check-flat`): the crossbar lanes into the tiles read
+  -52.2 ps at worst at SS (-12.8 ps before the ECO), the sign-off miss
+  above plus the derate of the tile's clock latency that the tile views
+  hide. The worst flat path, -345.1 ps, runs from the `scan_in[10]` port
+  to SI pins inside a tile: the constraints cut the tile scan inputs with
+  `set_false_path -to` the tile pins, which a flat session takes as
+  hierarchical pins and does not cut. A cut `-through` those pins read
+  the sign-off miss instead (-42.6 ps on the database before the ECO);
+  it goes into the constraints with the next top build, since every top
+  stage's key holds them. The check read the tile's netlist from a file
+  written from the tile's sign-off layout database, since the tile's
+  sign-off folder held no netlist after its run.
+- Flat clock skew: 285.7 ps against 100 ps (latest sink 561.2 ps, within
+  595 ps), since the SRAMs hang four levels up the register tree and come
+  early (from 275.5 ps). The node banks' read paths, the tightest of the
+  top, leave no room to move their clocks later; with two levels the
+  SRAMs fell within the registers' spread at the clock-tree stage of an
+  earlier build, and that stage's WNS went from -23.6 to -57.8 ps (a
+  trial).
+- The changes of commits `dd8367c` and `e12a71b` (the cut through the
+  tile scan inputs, the scan case analysis lifted for the route repair's
+  design repair, the tile margins in the route repairs) were taken back
+  in `234c036` and wait for the next top build: a build with them
+  reached the full reroute (-50.7 ps, no overflow) and was stopped before
+  its detailed route, so that the sign-off runs had the machine.
 - The full reroute before the detailed route routes every net again and
   repairs nothing: it took setup from +1.3 ps after the second repair to
   -34.3 ps on the global routes.
@@ -145,8 +148,8 @@ Open (each miss is listed in `signoff/pending` with its figure):
   tile's placement-stage abstract that those two steps read; both now
   depend on it.
 - A whole build from an empty build folder (both levels to GDS, views and
-  sign-off) took about 5 h 20 min on this machine, most of a working
-  session.
+  sign-off) took about 5 h 20 min on this machine before the timing ECO,
+  which adds about 70 min.
 
 ## Using the repository
 
