@@ -203,3 +203,27 @@ the tiles are worse than before the ECO (-52.2 ps against -12.8 ps): the
 lanes behind the rerouted ``g_node_bank[7]`` nets, with the tile clock
 derate on top. The scan-port path stays, since the constraints still cut
 the tile scan inputs ``-to`` the pins.
+
+The whole run again on the updated list, ``signoff run signoff/rtu.toml
+-j 11`` (34 min 50 s, no ``--record``)::
+
+   OPEN  electrical   11 of 13 items passed, 192 s
+   OPEN  slack        35 of 36 items passed, 193 s
+   PASS  mutants      2 of 2 items passed, 1350 s
+   PASS  drc          3 of 3 items passed, 2079 s
+   SIGNOFF OPEN rtu (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Every miss of the top is on the pending list.
+
+Next steps
+----------
+
+- Setup on the crossbar lanes: the repair on placement estimates does
+  not see how a net is routed again around fixed wires; keep the ECO's
+  setup repair off long nets (only cells next to the endpoint), or route
+  the changed nets with more freedom.
+- Build the top again with the cut through the tile scan inputs, the
+  scan case analysis lifted in the route repair and the tile margins
+  there (commits ``dd8367c`` and ``e12a71b``), so that the ECO has less
+  to do.
+- The two slew misses are driver pins: size the driver up.

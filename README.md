@@ -16,9 +16,10 @@ on the routed tile's views (`runs/top_rebuild.rst`), and a timing ECO in
 two rounds on its routed database (`runs/top_eco.rst`) met hold and took
 the slew misses from 67 pins to 2; it is routed with no violations, a
 final database, GDS and views. Its whole `signoff run` on the ECO's
-result ends `SIGNOFF FAIL rtu`, on setup (-42.4 ps at SS on ten crossbar
-endpoints, listed as pending) and on the hold row that the ECO made
-stale (since removed); slew and the throughput goal stay open. The RTU as
+result, with the hold row that the ECO made stale removed, ends
+`SIGNOFF OPEN rtu`: setup (-42.4 ps at SS on ten crossbar endpoints),
+slew (2 pins) and the throughput goal are open, each with a pending row,
+and the other 27 checks pass. The RTU as
 a whole is not signed off.
 
 ## Targets and results
@@ -91,8 +92,9 @@ Open (each miss is listed in `signoff/pending` with its figure):
 
 - The top's whole `signoff run` after the timing ECO (`SIGNOFF FAIL rtu`,
   26 checks passed) failed on setup and on the hold row, which the ECO
-  made stale and which is removed. The whole run has not yet been repeated
-  on the updated list.
+  made stale and which is removed. The whole run repeated on the
+  updated list ends `SIGNOFF OPEN rtu` (27 passed; open: slack,
+  electrical, goals): every miss of the top is on the list.
 - Setup at SS: -42.4 ps on ten endpoints, crossbar lanes from
   `g_node_bank[7]` into `g_tile[3]` and `u_xbar.node_test_q`. Each ECO
   round's setup repair changed the net of `wire36973` (a `BUFx16f` whose
