@@ -142,8 +142,8 @@ Open (each miss is listed in `signoff/pending` with its figure):
   112, tile 26 and 99 (`runs/mutants.rst`). From the top's bench alone, which
   is what counts at a release, the tile's mutant scores are 86.7% (bar 85%)
   and 80% in control logic (bar 70%).
-- CI takes about 27 minutes against an aim of 20 (fresh clones of
-  `d8da00a` and `51bed5b`, with an empty HOME: passed). CI had failed twice before on
+- CI takes about 28 minutes against an aim of 20 (fresh clones of
+  `d8da00a`, `51bed5b` and `7c936db`, with an empty HOME: passed). CI had failed twice before on
   fresh clones, in the top's synthesis (`0359fbc`) and then in the early
   sign-off of the top (`0a9e008`), because since the top reads the routed
   tile's views from the floorplan on, nothing in `make ci` built the
