@@ -20,3 +20,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Tile outline fixed at RTL freeze: 129.600 x 88.560 um, 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11478
