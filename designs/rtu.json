@@ -25,6 +25,7 @@
     "rtl/rtu_matcher.sv",
     "rtl/rtu_xbar.sv",
     "rtl/rtu_node_buffer.sv",
+    "rtl/rtu_node_read.sv",
     "rtl/rtu_fill.sv",
     "rtl/rtu_root_loader.sv",
     "rtl/rtu_merge.sv",

@@ -198,3 +198,70 @@ runs are the ``test=`` runs of the top-level testbench.
        asynchronous clear, and every reset and port closing comes from its
        output (Specification, Clocks and resets).
      - ``test=core_reset``, ``test=axi_reset``, crossings check
+
+Node-bank read registers
+------------------------
+
+The crossbar read was changed after the RTL freeze: each node bank's read
+data is registered beside the bank, and the lanes start one cycle later
+(Floorplan and clocking, Pop loop and crossbar read). The change was
+reviewed in the same way, by a reviewer who had no part in it and got the
+requirements, the specification and the change. The reviewer found the four
+cases below and worked the others in its brief (ray-term hold at lower and
+upper tiles, misses, fills, root-copy loads, fill after read and read after
+fill on one bank, the node-test counter, reset in mid-burst, scan shift, the
+pop round trip, loop lengths and queue room) without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - Lane from node bank 7 into tile 3, the worst sign-off path of the
+       last routed top (-42.4 ps). A read register clocked with the
+       registers (492 to 561 ps flat) launches about 87 ps later than the
+       SRAM's data left it (SRAM clocked at 275 ps), so the lane would
+       miss by about 130 ps. The reviewer proposed the register after each
+       tile's multiplexer instead.
+     - Serious
+     - No change. The case takes the earliest SRAM clock of the top (a
+       stack bank at 275 ps) for node bank 7, which the sign-off report of
+       the last top clocks at 410 ps, with its data leaving the SRAM at
+       650 ps. The read register, clocked with the top's registers (the
+       crossbar's ``node_test_q`` at 460 ps in the same report), drives
+       the lane from about 520 ps, some 130 ps earlier. A
+       register after the multiplexers would leave the SRAM's access and
+       the whole lane in one cycle, as before.
+     - Setup at sign-off and ``make check-flat`` on the rebuilt top
+   * - L2
+     - A tile's request that follows a node test reaches the matcher one
+       cycle later, so in some frames only the matcher's final step sees
+       it, and two such tiles can no longer both be added in one frame.
+     - Moderate
+     - Measured instead of argued: the workload run reads 1.921 nodes a
+       cycle with the change, against 1.9168 before. The frames that each
+       cause loses are in ``runs/throughput.rst``.
+     - ``test=workload``
+   * - L3
+     - SRAMs clocked with the registers that drive their inputs need 50 ps
+       of hold at every corner, which a flop's 34 to 43 ps clock to output
+       at FF does not give. About 670 inputs need one or two delay cells.
+     - Minor
+     - Accepted. The SRAMs stay inside the registers' spread rather than
+       ahead of it, since the flat skew limit leaves no room below the
+       registers. The clock-tree and route-repair stages repair hold at
+       the SRAM inputs.
+     - Hold at sign-off
+   * - L4
+     - The specification still gave 4 cycles from a tile's answer to its
+       burst, and the ray terms with beat 0 and beat 1. A testbench written
+       from it would flag every burst.
+     - Minor
+     - Fixed in the same change (Specification, Tile interface; Floorplan
+       and clocking).
+     - Top-level smoke test with the tile stand-in, bench

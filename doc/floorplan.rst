@@ -532,8 +532,12 @@ lies beside the tile's stack pins.
      - 419
 
 A crossbar read follows the grant and the tile's answer. Its beats reach the
-lane 3 cycles after the answer when nothing waits, and one a cycle after
-that.
+lane 4 cycles after the answer when nothing waits, and one a cycle after
+that. Each node bank's read data is registered beside the bank before it
+enters the crossbar, so no path runs from an SRAM's clock to a tile. In an
+earlier design the lane started at the SRAM's output. That path needed the
+SRAMs clocked about 250 ps before the registers, which broke the flat skew
+limit, and still missed setup on the lanes by 42 to 52 ps at SS.
 
 .. list-table:: Crossbar read
    :header-rows: 1
@@ -549,39 +553,55 @@ that.
    * - 3
      - Bank address register to the SRAM pins, read at the end of the cycle
    * - 4
-     - SRAM output, lane, 8:1 multiplexer, tile input register (beat 0)
-   * - 5 to 7
+     - SRAM output into the bank's read register (beat 0)
+   * - 5
+     - Read register, lane, 8:1 multiplexer, tile input register (beat 0)
+   * - 6 to 8
      - Beats 1 to 3
 
-Cycle 4 holds the longest planned path of the top. The worst lane runs from
+Cycle 5 holds the longest planned path of the top. The worst lane runs from
 bank 0 to the multiplexers of segment 3, about 360 um.
 
-.. list-table:: Crossbar read, cycle 4 (ps, estimates)
+.. list-table:: Crossbar read, cycles 4 and 5 (ps, estimates)
    :header-rows: 1
 
    * - Item
-     - Delay
-   * - SRAM clock to output, 218 ps + 10%
+     - Cycle 4
+     - Cycle 5
+   * - Launch (SRAM 218 ps + 10%, or SDFH clock to output)
      - 240
+     - 95
+   * - Wire to the read register, beside the bank
+     - 15
+     - 0
    * - Lane: source buffer and three BUFx12f stages over 360 um of M6
+     - 0
      - 216
    * - 8:1 multiplexer, three AO22x2 levels
+     - 0
      - 115
    * - Band to tile pin, pin to input register
+     - 0
      - 60
    * - 5% data derate
-     - 20
+     - 13
+     - 24
    * - Setup (SDFH)
+     - 30
      - 30
    * - Uncertainty
      - 30
+     - 30
    * - Clock derate on the unshared tree
      - 40
+     - 40
    * - Total of 1,000
-     - 751
+     - 368
+     - 610
 
-The remaining 249 ps cover up to 100 ps of skew between the SRAM and the
-tile register and leave about 150 ps for detour and crowding.
+The remaining 390 ps of cycle 5 cover the skew between the read register
+and the tile register, within the 100 ps limit, and leave about 290 ps for
+detour and crowding.
 
 Tile port budget
 ----------------
@@ -594,9 +614,10 @@ is constrained with 300 ps of outside delay on each input and output. The
 register right behind each tile pin needs about 100 ps of the remaining 670
 ps.
 
-The lane inputs are the exception. ``xbar_*`` arrive about 600 ps after the
-clock (SRAM, lane and multiplexer in the table above), so the tile is
-constrained with 600 ps of outside delay on them. The stack and ray-state
+The lane inputs are the exception. ``xbar_*`` arrive about 450 ps after the
+clock (read register, lane and multiplexer in the table above), and the
+tile is constrained with 600 ps of outside delay on them, set when the
+lanes started at the SRAMs' outputs. The stack and ray-state
 banks sit beside the tile, and their outputs arrive within 300 ps (240 ps
 for the SRAM and under 60 ps of wire).
 
@@ -610,6 +631,19 @@ tile at the end of the spine, is about 330 um. ``axi_clk`` enters on the
 west edge and reaches only the west strip. Its tree is balanced to the core
 tree's latency at the crossing registers. The SRAM clock pins hang on the
 top's register tree, not on a tree of their own.
+
+Each SRAM's clock pin gets a buffer of its own beside it, driven from the
+net that drives the nearest leaf buffer of the register tree. The SRAM is
+therefore one buffer from the root side of that leaf, as the leaf's own
+registers are, and comes within their spread. No SRAM needs to be earlier,
+because no path runs from an SRAM's clock to a tile register: node banks
+feed their read registers, and the stack and ray-state banks feed tile
+input registers that leave their read data a whole cycle. Clocked with the
+registers, the SRAMs need hold buffers on their address, control and write
+data pins (50 ps of hold at every corner). The timing ECO may delay an
+SRAM's clock pin by whole buffers where its inputs miss setup and its
+outputs have slack, but only while the pin stays within 40 ps of the
+registers' mean arrival.
 
 Insertion delay is measured flat, from the ``clk`` port to every flip-flop
 and SRAM clock pin, tiles included. A clock gate is a node of the tree,
@@ -630,8 +664,8 @@ with a skew within 100 ps, so every sink is planned into a window of 490 to
      - 550, within 515 to 590
    * - Top flip-flops, balanced to the tile sinks
      - 520 to 580
-   * - SRAM clock pins, early by up to 60 ps to save hold buffers
-     - 490 to 550
+   * - SRAM clock pins, with the leaf registers beside them
+     - 520 to 580
    * - Limit
      - 595, skew 100
 

@@ -381,7 +381,7 @@ Requests and grants
   waiting for that bank (or for a root test, or to fetch). From edge *e* + 1
   ``req_mask``, ``req_root`` and ``req_fetch`` leave out the ray chosen, and
   the top reads them no earlier than edge *e* + 2 for the tile's next grant. A read grant puts
-  the line's four beats on the lane 4 cycles after the answer; a root
+  the line's four beats on the lane 5 cycles after the answer; a root
   grant sends a root-test burst; a fetch grant sends nothing, and the node
   arrives later as a node burst. A read of an invalid line returns a
   one-cycle miss (``xbar_kind`` 3) for the ray instead of a burst.
@@ -399,8 +399,8 @@ Bursts
   loads carry the root's four beats to every tile, with ``xbar_ray`` 0, when
   no ray is in flight. ``rs_valid`` is high for one cycle in the window from
   two cycles before a node or root-test burst's first beat to its second
-  beat, and carries that ray's terms. The top sends them with beat 0 to
-  tiles 0 to 3 and with beat 1 to tiles 4 to 7, which share a bank with
+  beat, and carries that ray's terms. The top sends them one cycle before beat 0
+  to tiles 0 to 3 and with beat 0 to tiles 4 to 7, which share a bank with
   them.
 
 Stack
@@ -455,6 +455,11 @@ Units, memories and sizes
    * - Node-buffer control, fill feeder (``rtu_node_buffer``, ``rtu_fill``)
      - top
      - Valid bits, bank control, two-entry fill buffer, credit return
+   * - Node-bank read register (``rtu_node_read``)
+     - top
+     - One a node bank, beside it in the spine: each read beat is
+       registered one cycle after the SRAM reads it, so the lanes start
+       from a register
    * - Slot allocator and ray intake (``rtu_intake``)
      - top
      - Free-slot masks, FP32 to FP24 conversion
@@ -494,7 +499,10 @@ Units, memories and sizes
      - line x 4 + beat
 
 A macro reads and writes at a rising edge with ``ce_in`` high, and its read
-data is valid from that edge until the next access. Clock gates
+data is valid from that edge until the next access. A node bank's read data
+enters the crossbar only through its read register, so each beat is on
+its lane one cycle after the SRAM presents it. The stack and
+ray-state banks' read data goes to the tiles directly. Clock gates
 (``rtu_clock_gate``, ICGx1 with its test enable on ``scan_en``) and reset
 synchronisers (``rtu_reset_sync``) also sit behind wrappers.
 

@@ -147,6 +147,7 @@ module rtu
   logic [BANKS-1:0] node_write;
   logic [BANKS-1:0][7:0] node_address;
   logic [BANKS-1:0][BEAT_BITS-1:0] node_read_data;
+  logic [BANKS-1:0][BEAT_BITS-1:0] node_beat;
   logic [BANKS-1:0] bank_hit;
 
   // Ray state
@@ -352,6 +353,15 @@ module rtu
       .write_data(fill_write_data),
       .read_data(node_read_data[b])
     );
+
+    rtu_node_read u_read (
+      .clk(clk),
+      .scan_en(scan_en),
+      .bank_enable(node_enable[b]),
+      .bank_write(node_write[b]),
+      .bank_data(node_read_data[b]),
+      .read_data(node_beat[b])
+    );
   end
 
   // Fetches and fills
@@ -425,7 +435,7 @@ module rtu
     .fill_tile(fill_tile),
     .fill_ray(fill_ray),
     .bank_hit(bank_hit),
-    .bank_data(node_read_data),
+    .bank_data(node_beat),
     .fill_data(fill_lane_data),
     .xbar_valid(xbar_valid),
     .xbar_first(xbar_first),

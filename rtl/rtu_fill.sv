@@ -86,6 +86,7 @@ module rtu_fill
   logic run_entry;
   logic [1:0][3:0] read_select;
   logic [BEAT_BITS-1:0] read_data;
+  logic [BEAT_BITS-1:0] lane_stage;
   logic [NODE_ADDR_BITS+RAY_BITS-1:0] fetch_answer;
   logic [3:0] credit_count;
 
@@ -294,10 +295,12 @@ module rtu_fill
     end
   end
 
-  // Beat k is written in phase k and on the lanes one cycle later
+  // Beat k is written in phase k and on the lanes two cycles later, in
+  // step with the beats of the banks' read registers
   always_ff @(posedge clk) begin
     write_data <= read_data;
-    lane_data <= write_data;
+    lane_stage <= write_data;
+    lane_data <= lane_stage;
   end
 
   // Return 8 credits after reset and 4 for each fill once its line is written

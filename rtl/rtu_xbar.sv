@@ -106,14 +106,15 @@ module rtu_xbar
     end
   end
 
-  // Start the lane at the end of phase 0 and step it through the burst
+  // Start the lane at the end of phase 1, when the banks' read registers
+  // hold beat 0, and step it through the burst
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xbar_valid <= '0;
       lane_source <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        if (phase == 2'd0) begin
+        if (phase == 2'd1) begin
           xbar_valid[t] <= run[t] != RUN_NONE;
           lane_source[t] <= '0;
           if (run[t] == RUN_READ && bank_hit[run_bank[t]]) begin
@@ -128,7 +129,7 @@ module rtu_xbar
       end
     end
     for (int t = 0; t < TILES; t++) begin
-      if (phase == 2'd0) begin
+      if (phase == 2'd1) begin
         xbar_first[t] <= 1'b1;
         xbar_ray[t] <= (run[t] == RUN_LOAD) ? '0 : run_ray[t];
         case (run[t])
@@ -143,7 +144,8 @@ module rtu_xbar
     end
   end
 
-  // Send the ray terms with beat 0 to lower tiles and with beat 1 to upper tiles
+  // Send the ray terms a cycle ahead of beat 0 to lower tiles and with
+  // beat 0 to upper tiles, inside the window that the tile allows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_valid <= '0;
@@ -158,7 +160,7 @@ module rtu_xbar
     end
   end
 
-  // Select each lane's beat straight from the bank outputs
+  // Select each lane's beat from the banks' read registers
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       xbar_data[t] = {BEAT_BITS{lane_source[t][FILL_SOURCE]}} & fill_data;

@@ -6,7 +6,7 @@ out=build/top_rtl/smoke
 mkdir -p "$out"
 rtl=""
 for name in rtu_pkg rtu_clock_gate rtu_reset_sync rtu_sram_256x64 rtu_sram_256x128 rtu_sram_64x256 \
-    rtu_fp24_convert rtu_intake rtu_ray_state rtu_matcher rtu_xbar rtu_node_buffer \
+    rtu_fp24_convert rtu_intake rtu_ray_state rtu_matcher rtu_xbar rtu_node_buffer rtu_node_read \
     rtu_fill rtu_root_loader rtu_merge rtu_regs rtu; do
   rtl="$rtl rtl/$name.sv"
 done
