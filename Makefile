@@ -314,18 +314,13 @@ endef
 
 $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP)/8_detail_place.odb,flow/rtu/clock.tcl flow/rtu/scan_order.tcl flow/common/scan.tcl flow/common/scan_cells.tcl))
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
-$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb))
+$(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb,flow/rtu/margins.tcl))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
-$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb))
-# The repairs route what they change incrementally, and the router then
-# keeps the other nets where they lie: after the route repair, 18,373 M6
-# gcells over the macro row held more guides than free tracks, against
-# 6,477 after the global route, and the detailed route could not clear
-# its M6 shorts. The repaired netlist is therefore routed again in full,
-# with the global-route stage's own script (6,066 such gcells in a trial
-# on the route-repair database).
-$(eval $(call top_routed_stage,reroute,10_reroute.odb,flow/rtu/global_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,reroute,$(TOP)/10_reroute.odb,,$(TOP_ROUTE_CORES)))
+# The second repair is the last before the detailed route, which keeps its
+# routes. A full reroute after it, as in earlier builds, routed every net
+# again and took setup from +1.3 to -34.3 ps.
+$(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb,flow/rtu/margins.tcl))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb,,$(TOP_ROUTE_CORES)))
 $(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb,flow/rtu/clock.tcl))
 # Threshold-voltage ECO on the extracted routes: the eco stage chooses the
 # swaps (its session's global router takes wires off the swapped cells'
@@ -350,7 +345,7 @@ $(TOP)/keys/$(1).key: $(TOP)/keys/$(3).key $(TILE)/keys/views.key FORCE
 $(5): $(TOP)/keys/$(1).key $(4) $(TILE_ROUTED_VIEWS)
 	$$(call openroad_stage,rtu,$(1),flow/rtu/eco_extract.tcl,$(4),$(TOP_ENV))
 $(TOP)/keys/$(2).key: $(TOP)/keys/$(1).key $(TILE)/keys/views.key FORCE
-	$$(call stamp,$$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
+	$$(call stamp,$$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/rtu/clock.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
 $(6): $(TOP)/keys/$(2).key $(4) $(5) $(TILE_ROUTED_VIEWS)
 	$$(call openroad_stage,rtu,$(2),flow/rtu/eco_repair.tcl,$(4),$(TOP_ENV) FLOW_SPEF=$(5),$(TOP_ROUTE_CORES))
 endef
@@ -374,13 +369,12 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-eco-repair top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-detail-route top-eco top-eco-repair top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
 top-tile-clock: $(TOP)/10_tile_clock.odb
 top-clock-repair: $(TOP)/10_clock_repair.odb
-top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-eco: $(TOP)/12_eco.odb
 top-eco-repair: $(TOP)/14_eco_repair2.odb
@@ -566,3 +560,4 @@ test-xcheck:
 # Reference model
 test-model:
 	$(PYTHON) tests/model/runner.py
+include flow/handoff.mk

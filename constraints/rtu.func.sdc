@@ -70,9 +70,12 @@ set_output_delay {*}$core -min 0 [outputs scan_*]
 # are selected only while scan_en is 1, and this mode holds scan_en at 0.
 # The tile's timing model keeps the SI setup and hold arcs without that
 # condition, so the paths are cut here. The check-scan-paths target proves
-# the fan-out on the tile's final netlist, and shift mode times them.
+# the fan-out on the tile's final netlist, and shift mode times them. The
+# cut goes through the tile pins rather than to them: where the tiles are
+# read as netlists, as in the flat timing check, those pins are
+# hierarchical and end no path, so a cut to them matched nothing there.
 set tiles [get_cells -filter "ref_name == rtu_tile" *]
-set_false_path -to [get_pins -of_objects $tiles -filter "direction == input && name =~ scan_in*"]
+set_false_path -through [get_pins -of_objects $tiles -filter "direction == input && name =~ scan_in*"]
 
 # Resets
 # rst_n and axi_rst_n are asynchronous, and in this mode reach only the

@@ -42,7 +42,7 @@ set targets {
       top {M7 182 {node_req_* node_rsp_* clk rst_n}}
       right {M6 149 {leaf_* done_* tmax_*}}
     }
-    clock_pin clk
+    clock_pin clk read_registers {g_node_bank u_read 20.0}
   }
 }
 set level $::env(FLOW_LEVEL)
@@ -267,6 +267,55 @@ if {[dict exists $target keep_out] && [llength $macros]} {
   }
   puts "Cells within macro keep-outs: $intruders"
   lappend rows [list "cells in macro keep-outs" $intruders 0 [expr {$intruders ? "fail" : "pass"}]]
+}
+
+# Node-bank read registers beside their banks
+# Each instance of a bank's read register must lie within the limit (um)
+# of its SRAM's outline.
+if {[dict exists $target read_registers]} {
+  lassign [dict get $target read_registers] bank_group register limit
+  set pattern [format {^%s\\?\[([0-9]+)\\?\]\.%s\.} $bank_group $register]
+  set sram_pattern [format {^%s\\?\[([0-9]+)\\?\]\.} $bank_group]
+  set bank_boxes {}
+  foreach inst $macros {
+    if {[regexp $sram_pattern [$inst getName] -> bank]} {
+      dict set bank_boxes $bank [$inst getBBox]
+    }
+  }
+  set farthest {}
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![regexp $pattern [$inst getName] -> bank]} continue
+    if {![dict exists $bank_boxes $bank]} {
+      fail "[$inst getName] has no bank $bank"
+      continue
+    }
+    incr count
+    set box [dict get $bank_boxes $bank]
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    set distance [um [expr {$dx + $dy}]]
+    if {![dict exists $farthest $bank] || $distance > [lindex [dict get $farthest $bank] 0]} {
+      dict set farthest $bank [list $distance [$inst getName]]
+    }
+  }
+  if {$count == 0 || [dict size $farthest] != [dict size $bank_boxes]} {
+    fail "read registers found beside [dict size $farthest] of [dict size $bank_boxes] banks"
+  }
+  set worst 0
+  dict for {bank entry} $farthest {
+    lassign $entry distance name
+    puts [format "Read register of bank %s: farthest cell %.1f um from its SRAM (%s)" $bank $distance $name]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $limit} {
+      fail [format "%s lies %.1f um from its bank's SRAM" $name $distance]
+    }
+  }
+  lappend rows [list "read register cells from their bank" [format "%.1f um at most" $worst] \
+    "at most $limit um" [expr {$worst <= $limit && $count ? "pass" : "fail"}]]
 }
 
 # Pin sides of the top, and the clock pin above the middle channel

@@ -41,9 +41,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 
 # Hang each SRAM on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, driven from a
-# net some levels above the nearest leaf buffer (stopping at a clock gate).
-# The SRAM is then clocked a little ahead of the flops, which saves hold
-# buffers at its inputs and gives its read time to the lanes.
+# net some levels above the nearest leaf buffer (stopping at a clock gate),
+# so that it is clocked within the registers' spread.
 set count 0
 foreach {pin net} $srams {
   lassign [$pin getAvgXY] found x y
@@ -144,7 +143,7 @@ estimate_parasitics -placement
 # SE pins on the one port buffer. The case analysis is lifted for this
 # repair.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $placement_wire_length
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
@@ -152,7 +151,7 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # Timing repair removes buffers that it finds useless, and so joined some
 # lanes back into single wires of 250 um or more.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $placement_wire_length
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -20,6 +20,7 @@ open_stage {slow fast} 1
 source flow/rtu/route_settings.tcl
 source flow/rtu/extract.tcl
 source flow/rtu/margins.tcl
+source flow/rtu/clock.tcl
 source flow/common/eco.tcl
 
 # Margins on the extracted wires, in ps and percent
@@ -99,19 +100,18 @@ read_eco_parasitics
 set lines [list [eco_line start]]
 
 # Useful skew at the SRAMs
-# The SRAMs' clock pins hang four levels up the register tree and are
-# clocked before the registers. On the last routed top, g_pair[3]'s
-# ray-state bank missed setup on its write data by 42.6 ps, from intake
-# registers clocked 132 ps later over a long buffered wire, while its
-# read data had 455 ps to spare. An SRAM whose inputs have less than the
-# target slack and whose outputs have plenty gets buffers on its clock
-# pin, one at a time, until its inputs reach the target or its outputs
-# come within a buffer's delay (about 30 ps at most) of the floor. Hold at
-# its inputs is repaired below.
+# An SRAM whose inputs have less than the target slack and whose outputs
+# have plenty gets buffers on its clock pin, one at a time, until its
+# inputs reach the target or its outputs come within a buffer's delay
+# (about 30 ps at most) of the floor. Its clock must stay within the
+# registers' spread for the flat skew limit, so no buffer goes in once the
+# pin is within a buffer of the registers' mean arrival plus 40 ps at SS.
+# Hold at its inputs is repaired below.
 set skew_target 40
 set skew_floor 150
 set skew_buffer BUFx12_ASAP7_75t_SL
 set skew_most 6
+set skew_latest [expr {[mean_clock_arrival clk slow] + 40}]
 proc pin_worst_slack {pins} {
   set worst 1e30
   foreach pin $pins {
@@ -133,7 +133,9 @@ foreach inst [[block] getInsts] {
   set out_slack [pin_worst_slack $outputs]
   set start [list $in_slack $out_slack]
   set added 0
-  while {$in_slack < $skew_target && $out_slack > $skew_floor + 30 && $added < $skew_most} {
+  set clock_pin [get_pins $name/$sram_clock_pin]
+  while {$in_slack < $skew_target && $out_slack > $skew_floor + 30 && $added < $skew_most
+         && [mean_pin_arrival $clock_pin clk] + 30 <= $skew_latest} {
     set iterm [$inst findITerm $sram_clock_pin]
     lassign [$iterm getAvgXY] found x y
     incr skew_count

@@ -5,7 +5,7 @@
 # not touch. Flat across the hierarchy the same latency is derated, so the
 # crossbar paths into the tiles read -12.8 ps at SS on the last routed top
 # (make check-flat) where the top with the tile views read +0.3 ps. The
-# timing ECO sees the derate's share (5% of the tile's latency at SS, and of
+# repairs see the derate's share (5% of the tile's latency at SS, and of
 # about 160 ps at FF) as extra uncertainty on the tiles' clock pins, set
 # with "tile_margins 1" and taken off again with "tile_margins 0" before
 # anything is reported; sign-off's constraints stay as they are.

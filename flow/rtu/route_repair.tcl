@@ -3,6 +3,7 @@
 source flow/common/open.tcl
 open_stage {slow fast} 1
 source flow/rtu/route_settings.tcl
+source flow/rtu/margins.tcl
 
 # Repair without removing buffers
 # The block global-route stage's timing repair, which the top used before,
@@ -16,7 +17,15 @@ source flow/rtu/route_settings.tcl
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
+tile_margins 1
+# Both modes hold scan_en and scan_mode at a constant, so a repair under
+# the constraints sees no slew on the nets that they drive: at the last
+# sign-off the net of scan_mode's inverter had 1,362 ps at SS. The case
+# analysis is lifted for the design repair only, as the tile's placement
+# stage does for its scan enable.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $setup_margin
 repair_hold $hold_margin
 
@@ -29,6 +38,7 @@ unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 repair_hold $hold_margin
+tile_margins 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_route_repair.rpt
 

@@ -4,9 +4,13 @@
 # The SRAMs' clock pins hang on the register tree. The tiles get a tree of
 # their own, and the register trees are delayed by a chain of balance
 # buffers to the latency of the tiles' flops.
+# Each SRAM's own buffer is driven from the net that drives its nearest
+# leaf buffer, so the SRAM is clocked with the leaf's registers. Four
+# levels up, as before the node banks' read registers, put the SRAMs at
+# 275 ps against 492 to 561 ps at the registers (flat skew 285.7 ps).
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 set sram_clock_pin clk
-set sram_levels_up 4
+set sram_levels_up 1
 set block_masters {rtu_tile}
 set block_clock_pin clk
 set balance_buffer BUFx4_ASAP7_75t_SL
@@ -29,6 +33,12 @@ set cts_options {-clustering_unbalance_ratio 1.0}
 # 730 ps at the tile pin in a trial tree, which no slew limit caught
 # because the tile's view sets none on its inputs.
 set max_wire_length 150
+# The clock-tree stage splits wires on the placement estimate, which reads
+# shorter than the global routes: on the last top it found 297 long wires
+# and the route repair 725 more, whose 1,077 buffers changed 1,005 routed
+# nets and crowded M6 over the macro row. Splitting at two thirds of the
+# limit there leaves the route repair little to change.
+set placement_wire_length 100
 
 # Repair margins, in ps and percent
 # Extracted, the routed top missed hold at FF by 19.8 ps where the global
