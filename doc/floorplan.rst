@@ -614,10 +614,11 @@ is constrained with 300 ps of outside delay on each input and output. The
 register right behind each tile pin needs about 100 ps of the remaining 670
 ps.
 
-The lane inputs are the exception. ``xbar_*`` arrive about 450 ps after the
-clock (read register, lane and multiplexer in the table above), and the
-tile is constrained with 600 ps of outside delay on them, set when the
-lanes started at the SRAMs' outputs. The stack and ray-state
+The lane inputs have the same 300 ps in the tile's constraints, although
+``xbar_*`` arrive about 450 ps after the clock (read register, lane and
+multiplexer in the table above). The top times them against the tile's
+view, whose setup arcs hold the tile's own path from pin to register, so
+the split at the pin matters only for the tile's placement. The stack and ray-state
 banks sit beside the tile, and their outputs arrive within 300 ps (240 ps
 for the SRAM and under 60 ps of wire).
 

@@ -173,7 +173,10 @@ module rtu_intake
     end
   end
 
-  assign rays_active = |tile_count;
+  // Count a ray as active from the cycle in which it can be accepted,
+  // since tile_count takes it only at the edge after the accept and a
+  // root load must not start beside it
+  assign rays_active = (|tile_count) || accepted || ray_in_ready;
 
   // Capture the ray record while a ray can be accepted
   rtu_clock_gate u_held_gate (
