@@ -221,7 +221,7 @@ pop round trip, loop lengths and queue room) without a fault.
      - Severity
      - Fix, or the reason for none
      - Covered by
-   * - L1
+   * - R1
      - Lane from node bank 7 into tile 3, the worst sign-off path of the
        last routed top (-42.4 ps). A read register clocked with the
        registers (492 to 561 ps flat) launches about 87 ps later than the
@@ -238,7 +238,7 @@ pop round trip, loop lengths and queue room) without a fault.
        register after the multiplexers would leave the SRAM's access and
        the whole lane in one cycle, as before.
      - Setup at sign-off and ``make check-flat`` on the rebuilt top
-   * - L2
+   * - R2
      - A tile's request that follows a node test reaches the matcher one
        cycle later, so in some frames only the matcher's final step sees
        it, and two such tiles can no longer both be added in one frame.
@@ -247,7 +247,7 @@ pop round trip, loop lengths and queue room) without a fault.
        cycle with the change, against 1.9168 before. The frames that each
        cause loses are in ``runs/throughput.rst``.
      - ``test=workload``
-   * - L3
+   * - R3
      - SRAMs clocked with the registers that drive their inputs need 50 ps
        of hold at every corner, which a flop's 34 to 43 ps clock to output
        at FF does not give. About 670 inputs need one or two delay cells.
@@ -257,7 +257,7 @@ pop round trip, loop lengths and queue room) without a fault.
        registers. The clock-tree and route-repair stages repair hold at
        the SRAM inputs.
      - Hold at sign-off
-   * - L4
+   * - R4
      - The specification still gave 4 cycles from a tile's answer to its
        burst, and the ray terms with beat 0 and beat 1. A testbench written
        from it would flag every burst.
