@@ -36,9 +36,10 @@ set max_wire_length 150
 # The clock-tree stage splits wires on the placement estimate, which reads
 # shorter than the global routes: on the last top it found 297 long wires
 # and the route repair 725 more, whose 1,077 buffers changed 1,005 routed
-# nets and crowded M6 over the macro row. Splitting at two thirds of the
-# limit there leaves the route repair little to change.
-set placement_wire_length 100
+# nets and crowded M6 over the macro row. Splitting at 120 um there, the
+# repeater spacing of the floorplan's lane budget, leaves the route repair
+# less to change (at 100 um, a trial split 3,568 nets with 3,867 buffers).
+set placement_wire_length 120
 
 # Repair margins, in ps and percent
 # Extracted, the routed top missed hold at FF by 19.8 ps where the global
