@@ -571,3 +571,4 @@ test-xcheck:
 # Reference model
 test-model:
 	$(PYTHON) tests/model/runner.py
+include flow/handoff.mk

@@ -16,3 +16,5 @@ crossbar, on ASAP7 at 1.0 GHz.
    verification
    design_review
    integration
+   handoff
+   flat_timing

@@ -74,10 +74,11 @@ times, and what it leaves out, is described in :doc:`handoff`.
        (Port budgets), which the files find with ``at_mean_arrival``, a
        procedure of the installed ``signoff`` command.
 
-The flat timing table, which gives each tile's worst crossbar and pop-loop
-paths and its clock insertion delay, comes from ``make check-flat`` into
-``build/flat``. It is the reference for paths that cross a tile's edge,
-because the top's Liberty views see a tile only through the tile's views.
+The flat timing table (Flat timing by tile), which gives each tile's worst
+crossbar and pop-loop paths and its clock insertion delay, is written by
+``make flat-table`` from the final databases. It is the reference for paths
+that cross a tile's edge, because the top's Liberty views see a tile only
+through the tile's views.
 
 Clocks
 ------

@@ -167,7 +167,9 @@ signed off.
 | `make ci` | lock, design, bench, coverage and mutant checks, model tests, the four-state reset check, the tile flow through global placement with its checks, and the early sign-off checks of both levels |
 | `make tile`, `make top` | synthesis through detailed placement of each level |
 | `make tile-gds tile-views`, `make top-gds top-views` | clock tree, routing, final database, GDS and hand-off views of each level |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels to GDS, the hand-off, `signoff run` on each, then the project's own checks |
+| `make handoff` | both levels' hand-off views, copied or written from the final databases that the build holds, into `build/handoff/` with a manifest (`doc/handoff.rst`) |
+| `make flat-table` | each tile's worst crossbar and pop-loop paths and its insertion delay, timed flat on the final databases, into `doc/flat_timing.rst` |
 | `python3 tests/model/runner.py` | tests of the reference model |
 | `python3 model/make_cases.py` | writes `tests/cases/` again |
 
