@@ -106,12 +106,18 @@ set lines [list [eco_line start]]
 # (about 30 ps at most) of the floor. Its clock must stay within the
 # registers' spread for the flat skew limit, so no buffer goes in once the
 # pin is within a buffer of the registers' mean arrival plus 40 ps at SS.
-# Hold at its inputs is repaired below.
+# An SRAM on a shallow branch of the register tree can also come far ahead
+# of the registers (g_tile[0]'s stack bank at 361 ps against a mean of
+# 490 ps on the clock-tree stage's estimate), which the flat skew limit
+# counts, so an SRAM more than 40 ps ahead of the mean gets buffers too,
+# whatever its inputs' slack. Hold at its inputs is repaired below.
 set skew_target 40
 set skew_floor 150
 set skew_buffer BUFx12_ASAP7_75t_SL
 set skew_most 6
-set skew_latest [expr {[mean_clock_arrival clk slow] + 40}]
+set skew_mean [mean_clock_arrival clk slow]
+set skew_earliest [expr {$skew_mean - 40}]
+set skew_latest [expr {$skew_mean + 40}]
 proc pin_worst_slack {pins} {
   set worst 1e30
   foreach pin $pins {
@@ -134,8 +140,10 @@ foreach inst [[block] getInsts] {
   set start [list $in_slack $out_slack]
   set added 0
   set clock_pin [get_pins $name/$sram_clock_pin]
-  while {$in_slack < $skew_target && $out_slack > $skew_floor + 30 && $added < $skew_most
-         && [mean_pin_arrival $clock_pin clk] + 30 <= $skew_latest} {
+  while {1} {
+    set arrival [mean_pin_arrival $clock_pin clk]
+    if {!($in_slack < $skew_target || $arrival < $skew_earliest)} break
+    if {$out_slack <= $skew_floor + 30 || $added >= $skew_most || $arrival + 30 > $skew_latest} break
     set iterm [$inst findITerm $sram_clock_pin]
     lassign [$iterm getAvgXY] found x y
     incr skew_count
@@ -147,8 +155,8 @@ foreach inst [[block] getInsts] {
     set out_slack [pin_worst_slack $outputs]
   }
   if {$added} {
-    set line [format "ECO useful skew: %s clock pin %d buffers later; inputs %.1f to %.1f ps, outputs %.1f to %.1f ps at SS" \
-      $name $added [lindex $start 0] $in_slack [lindex $start 1] $out_slack]
+    set line [format "ECO useful skew: %s clock pin %d buffers later, at %.1f ps; inputs %.1f to %.1f ps, outputs %.1f to %.1f ps at SS" \
+      $name $added [mean_pin_arrival $clock_pin clk] [lindex $start 0] $in_slack [lindex $start 1] $out_slack]
     puts $line
     lappend skew_lines $line
   }
