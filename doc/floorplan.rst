@@ -189,23 +189,24 @@ because a north pin lies above a tile that blocks M1 to M5.
      - Pitch
      - Span
    * - West
-     - Ray stream (258) centred on the spine, AXI with ``axi_clk`` and
-       ``axi_rst_n`` (108) to the north of it, scan (34) to the south
+     - Ray stream (258) in the upper half, AXI with ``axi_clk`` and
+       ``axi_rst_n`` (108) below it, scan (34) at the south end
      - 400
      - 0.512 um (8 M6 tracks)
-     - 205 um of 235
+     - 0.52 to 0.96, 0.12 to 0.46 and 0.04 to 0.10 of the edge's height
    * - North
-     - Node fetch and ``node_rsp_data[47:0]`` above tile 1, the rest of
-       node data above tile 2, ``clk`` and ``rst_n`` above the middle
-       channel
+     - Node fetch above tile 1, ``clk`` and ``rst_n`` above the middle
+       channel, node data above tile 2
      - 182
      - 1.024 um (16 M7 tracks)
-     - 92 um over each of tiles 1 and 2
+     - over tiles 1 and 2 and the channel between them
    * - East
-     - Leaf (66), done (42), t-max (41)
+     - t-max (41), done (42) and leaf (66), from the south up
      - 149
      - 0.64 um (10 M6 tracks)
-     - 95 um, within the spine's height
+     - 0.06 to 0.24, 0.28 to 0.46 and 0.52 to 0.94 of the edge's height
+
+The pin groups and their spans are set in ``flow/rtu/settings.tcl``.
 
 Track budget
 ------------
