@@ -365,14 +365,22 @@ counts. You choose a run with ``+test=NAME`` and, for the random runs,
    * - ``core_reset``
      - ``basic``
      - A core reset in mid-traffic with beats owed, a ray offered and t-max
-       updates sent, register reads during and right after it, and the 8
-       credits after it. A second core reset follows with ``scan_mode``
-       high, where the port bypasses the synchroniser, so the reset must act
-       and end two edges sooner
+       updates sent, register reads while it acts, and the 8 credits after
+       it. A second core reset follows with no ray in flight. After each, a
+       ``STATUS`` read and the next rays arrive in the first cycle after the
+       reset ends. A third core reset follows with ``scan_mode`` high, where
+       the port bypasses the synchroniser, so the reset must act and end two
+       edges sooner
    * - ``axi_reset``
      - ``basic``
      - An AXI reset with a read open and rays in flight: ``CTRL`` and ``ROOT``
-       return to 0, intake stays closed and the rays in flight finish
+       return to 0, intake stays closed and the rays in flight finish. A
+       second AXI reset follows with nothing in flight, and the counters keep
+       their counts. After each, a read of ``ROOT`` and a write to an
+       unmapped address wait together in the first cycle after the reset
+       ends, and the read must go first and return 0. A write to ``ROOT`` or
+       ``CTRL`` would clear ``ROOT_LOADED`` itself and hide a reset that
+       fails to clear it
    * - ``regs``
      - ``basic``
      - Reset values, strobes, read-only and unmapped addresses, writes and
@@ -385,9 +393,9 @@ counts. You choose a run with ``+test=NAME`` and, for the random runs,
        same address
    * - ``random``
      - ``basic`` (seed 1), ``order`` (seed 2)
-     - Random stimulus on the run's case, then on three cases of the tile
-       bench: ``tile_edges``, ``tile_near`` and ``tile_carry`` for seed 1,
-       ``tile_face``, ``tile_deep`` and ``tile_sticky`` for seed 2
+     - Random stimulus on the run's case, then on cases of the tile bench:
+       ``tile_edges``, ``tile_near``, ``tile_carry`` and ``tile_cancel`` for
+       seed 1, ``tile_face``, ``tile_deep`` and ``tile_sticky`` for seed 2
 
 The cases of the tile bench hold FP24 ray terms, one node a word and 40-bit
 records. The testbench widens each term to FP32, which the intake converts
@@ -459,12 +467,21 @@ because the size of the tile's queue is not specified, and the check waits.
        lowest, so that every slot is used
    * - ``+then=NAME``
      - A second case, run after the first with the tile reset in between
+   * - ``+reset=N``
+     - Reset the tile at cycle *N* of the first case, with rays in flight,
+       and run the case again from its first ray
+   * - ``+early=1``
+     - After every reset of the tile, load the root copy from the first
+       cycle in which the top's logic can drive the tile, and start the first
+       ray in the cycle after the load
 
 The cases are written by ``tests/unit/make_tile_cases.py`` from the reference
 model, in the same way as the model's own cases. Run it from the project's
 root, and name cases (``tile_carry``) to rewrite only those. It takes a few
 seconds and stops with an error when ``tile_edges`` lacks one of its edge
-cases or a ray of ``tile_carry`` misses its power of two.
+cases, a ray of ``tile_carry`` misses its power of two, or a ray of
+``tile_cancel`` lies more than one unit in the last place from the node's
+origin or has a leaf that it must miss.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +554,97 @@ cases or a ray of ``tile_carry`` misses its power of two.
      - Far planes of x and near planes of z that sum in the plane adder's
        window to a power of two, through a carry from its lowest bits, and
        decide a hit against *d* or the t-max
+   * - ``tile_cancel``
+     - 1
+     - 48
+     - 15
+     - 0
+     - Ray origins one unit in the last place below the node's origin on one
+       axis. Rays that leave that face, or meet it under a t-max of +0, hit
+       nothing, which a difference *n* - *o* lost to +0 would turn into hits
 
 The extra bench's runs are listed in ``signoff/rtu_tile.toml``.
+
+Reset cases
+-----------
+
+Each reset is checked on its own, in mid-traffic, and with an access in the
+first cycle after it ends, by the rules of the interface specification
+(Resets, and Where requests meet). The tile's reset is the core reset as the
+top passes it on.
+The top registers it once for each tile, and its own logic one register
+later, so the top first drives a tile in the second cycle after the tile's
+``rst_n`` rises. Every top-level run also begins with both resets applied
+together. The table gives the run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Reset
+     - Case
+     - Run
+     - What is checked
+   * - ``rst_n``
+     - Alone
+     - ``core_reset``, second reset
+     - Applied with ``axi_rst_n`` high and no ray in flight. ``CTRL`` and
+       ``ROOT`` keep their values, the 8 credits return and the root copies
+       reload
+   * - ``rst_n``
+     - In mid-traffic
+     - ``core_reset``, first reset
+     - Beats owed, a ray offered and t-max updates of +0 in its last cycles.
+       No port opens while it acts, and register reads while it acts see
+       ``STATUS`` and the counters at 0
+   * - ``rst_n``
+     - First cycle after
+     - ``core_reset``, first and second resets
+     - The RTU sees a ``STATUS`` read at the first ``axi_clk`` edge at or
+       after the edge at which the core logic runs again, and ``BUSY`` and
+       ``ROOT_LOADED`` read 0. Rays are offered from that edge and must wait
+       for the reload
+   * - ``axi_rst_n``
+     - Alone
+     - ``axi_reset``, second reset
+     - Applied with ``rst_n`` high, no ray in flight and no access open.
+       ``CTRL`` and ``ROOT`` return to 0, and the counters keep their counts
+   * - ``axi_rst_n``
+     - In mid-traffic
+     - ``axi_reset``, first reset
+     - A read open and rays in flight. Intake stays closed, and the rays in
+       flight finish with their records
+   * - ``axi_rst_n``
+     - First cycle after
+     - ``axi_reset``, both resets
+     - A write to an unmapped address and a read of ``ROOT`` both wait at
+       the edge at which the register logic runs again. The read must be
+       taken first and return 0, and ``CTRL`` and ``ROOT_LOADED`` read 0
+   * - Tile ``rst_n``
+     - Alone
+     - Tile bench, ``tile_sticky`` then ``tile_carry``
+     - The tile is reset between the two cases with no ray in flight
+   * - Tile ``rst_n``
+     - In mid-traffic
+     - ``core_reset`` at the top, and the tile bench's ``tile_scales`` run
+       with ``+reset=900``
+     - At the top every tile is reset with rays in flight. In the tile bench
+       the tile is reset with 16 rays in flight and the whole case runs
+       again
+   * - Tile ``rst_n``
+     - First cycle after
+     - Tile bench, ``+early=1`` on the ``tile_scales`` and ``tile_sticky``
+       runs
+     - After every reset of the tile the root copy loads from the second
+       cycle after ``rst_n`` rises, the first ray starts in the cycle after
+       the load, and grants follow from the next frame
+
+Four of these cases had no run until the table was drawn up, and the
+testbench now has one for each: either top-level reset alone with nothing in
+flight, an access in exactly the first cycle after each reset (with the read
+first after an AXI reset), and the tile's reset in mid-traffic and the first
+cycle after it in the tile bench. The four-state check below covers what a
+two-state simulator cannot see after a reset.
 
 Coverage and mutants
 --------------------
@@ -556,7 +662,9 @@ Run them from the project's root, each with an output folder of its own:
 
 ``coverage/uncovered.txt`` lists what no run reached. A mutant that survives
 gets a test, or an entry in the run record "Mutant runs" that argues why no
-input at the ports can see it.
+input at the ports can see it. Where the argument can be proved,
+``tests/equiv/prove.py`` proves it with Yosys and ABC on the unit that holds
+the mutant (``tests/equiv/README.md``).
 
 Four-state reset check
 ----------------------

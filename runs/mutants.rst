@@ -330,3 +330,179 @@ Still surviving: tile 26 and 99, and top 4, 9, 103 and 112, each as argued
 above. Coverage ran again and is unchanged (top 99.8% of lines and 99.5% of
 branches, tile 100% of both). Gate-level simulation was not run, because
 this work tree holds no netlist of the current pass.
+
+After the node-bank read registers
+----------------------------------
+
+The node-bank read registers (``rtu_node_read``, commit 8cf5c70) start every
+lane a cycle later, so both levels ran again with the default draw, one after
+the other on 6 threads, each with an output folder of its own:
+
+::
+
+   signoff run signoff/rtu.toml -j 6 --only lock,design,bench,mutants --out DIR
+   signoff run signoff/rtu_tile.toml -j 6 --only lock,design,bench,mutants --out DIR
+   tests/equiv/prove.py
+
+The draws did not move. The top drew the same 53 mutants before and after,
+also across the intake change of e7ca0ce, which landed after the top's first
+run had read the RTL. Only the numbers of the record's earlier survivors
+shifted: top 103 and 112 above are now 102 and 111. Two survivors were new
+to this record. Top 90 in the subtractor survived again, most likely
+because the later lanes move the rays of ``tile_near`` away from tile 5. Top
+99 is the sorter mutant that an earlier draw proved equivalent (as 100), and
+this time the tool's proof left it undecided.
+
+::
+
+   note: survivor 90 (control): rtl/rtu_fp24_sub.sv:100: bit 1 of the value after 'zeros = 5'(17 - i);' stuck at 1 ..., in the logic of g_tile[5].u_tile.u_box_tester.u_sub.zeros (Yosys's $mux, pin A, bit 1 of 4)
+   note: survivor 99 (control): rtl/rtu_sort4.sv:72: g_tile[5].u_tile.u_box_tester.u_sort.sorted_valid stuck at 1
+   note: survivor 102 (control): rtl/rtu_node_buffer.sv:77: u_node_buffer.bank_address[20] inverted (Yosys's $dff, pin Q, bit 4 of 8)
+
+Mutant 90 sits in one of the leading-zero multiplexers for sum bits 2 to 5.
+Whichever one it is, a difference of exactly one unit in the last place gets
+a count of 18 instead of 16 and is flushed to +0. The new case
+``tile_cancel`` (one node of four leaves, 48 rays) starts every ray one unit
+below the node's origin on one axis. Rays that leave that face, or meet it
+under a t-max of +0, must miss every child, and a lost difference puts the
+plane at 0, which makes the children on that face hits. Every ray of the case
+is such a ray, so some land in each tile. The case runs in
+``test=random,seed=1`` after ``tile_carry``:
+
+::
+
+   [21756] ERROR ray 1 (ID 0x02630001, slot 161, accepted at edge 21681): leaf request 0 at edge 21736 is 0x0000000400110100, but expect.hex has only 0
+
+Four survivors were argued invisible in the record, and ``tests/equiv/prove.py``
+now proves each of them on its unit with Yosys and ABC
+(``tests/equiv/README.md``). Every proof has a control, a visible change at
+the same place, and the control must give a counterexample. The tool gives
+each of these mutants a minute, so it still lists them as survivors. The
+proofs took 8 min 39 s together:
+
+::
+
+   equiv: rtu 99, mutant: equivalent (property-directed reachability), 16 s
+   equiv: rtu 102, bank pins, mutant: equivalent (the miter's output is constant 0 after signal correspondence), 78 s
+   equiv: rtu 102, register pin, mutant: equivalent (property-directed reachability), 2 s
+   equiv: rtu 102, word order, mutant: equivalent (property-directed reachability), 196 s
+   equiv: rtu_tile 26, mutant: equivalent (property-directed reachability), 28 s
+   equiv: rtu_tile 99, mutant: equivalent (40-step induction and bounded check), 11 s
+   equiv: rtu_tile 99, control: differs (an output differs in frame 23), 5 s
+   PASS
+
+Fed a visible change in place of tile 26's mutant, the script ends with
+``FAIL``. The proof for tile 99 holds only for bursts on the frame grid, and
+its control shows that the mutant is visible to a burst that starts off it.
+Every burst of the top takes a whole frame.
+
+The reset cases of the verification plan (Reset cases) came out of the same
+work. They are not aimed at a mutant, but they changed ``core_reset``,
+``axi_reset`` and two runs of the tile bench. The first rerun with them lost
+top 16 (the AXI reset's clear of the root loader stuck off). The first access
+after the AXI reset wrote ``ROOT``, and a ``ROOT`` write clears
+``ROOT_LOADED`` by itself. That write now goes to an unmapped address, and
+``axi_reset`` catches 16 again. Each new check was also seen to fail on a
+changed copy of the RTL. With the register block's turn preference reset to
+write, ``axi_reset`` fails ("a write was taken ahead of a waiting read after
+an AXI reset"). With the tracker's ray states left out of the reset, the tile
+bench's ``tile_scales`` run passes without ``+reset`` and fails with
+``+reset=900`` ("answer for idle slot 8").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Place and change
+     - Outcome
+   * - rtu 90
+     - ``rtu_fp24_sub``, tile 5: bit 1 of the leading-zero count stuck at 1
+       in the multiplexer of one of sum bits 2 to 5
+     - Killed by ``test=random,seed=1`` on ``tile_cancel``
+   * - rtu 99
+     - ``rtu_sort4``, tile 5: ``sorted_valid`` stuck at 1
+     - Proved invisible by ``tests/equiv/prove.py`` ("rtu 99"). It is read
+       only together with ``alive[21]``, which implies it
+   * - rtu 102
+     - ``rtu_node_buffer``: bank 2's address bit 4 inverted at the register
+     - Proved invisible ("rtu 102, register pin" with "rtu 102, word
+       order", and "rtu 102, bank pins" for an inversion at the SRAM's pins
+       alone). Fills and reads see the same reordering of the bank's words
+   * - rtu 4
+     - ``rtu_scheduler``, tile 7: bit 0 of the round-robin mask inverted
+     - Open. The answer is still a waiting ray of the granted kind, and only
+       the order among the tile's waiting rays changes, which the
+       specification leaves free. The ports see that order, so the mutant is
+       not equivalent and no test from the specification can fail on it
+   * - rtu 9
+     - ``rtu_matcher``: tile 6 stays a fetch candidate while a fill blocks it
+     - Open, for the same reason. The grant still needs the tile's request
+       and no block, so a blocked pick only moves a fetch to a later frame
+   * - rtu 111
+     - ``rtu_tracker``, tile 5, ray 0: the next-address gate enabled on every
+       decision
+     - Argued invisible, not proved. The next address is read only while the
+       ray waits for a read or a fetch, or by beat 0 of its own burst, and
+       a descent writes it before each. With the tile's ports free, a burst
+       for a finished ray does show the stale address, so a proof needs the
+       top's protocol as assumptions, which no miter here models
+   * - rtu_tile 26
+     - ``rtu_plane``, far plane of z: ``offset[2]`` counted as the lowest set
+       bit
+     - Proved invisible ("rtu_tile 26"), with the plane fed by
+       ``rtu_plane_setup`` as the box tester feeds it
+   * - rtu_tile 99
+     - ``rtu_box_tester``: ``next_tag[1]`` inverted in every cycle without a
+       beat 0
+     - Proved invisible for bursts on the frame grid ("rtu_tile 99"). The
+       tags then run 0, 3, 2, 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``rtu``
+     - all
+     - 93.333 %, 28 of 30 caught (1 set aside)
+     - 93.333 %, 28 of 30 caught (1 set aside)
+   * - ``rtu``
+     - control
+     - 80 %, 16 of 20 caught (2 proved by the tool)
+     - 85 %, 17 of 20 caught (2 proved by the tool), 99 and 102 proved by
+       ``tests/equiv``
+   * - ``rtu_tile``
+     - all
+     - 96.667 %, 29 of 30 caught
+     - 96.667 %, 29 of 30 caught, 26 proved by ``tests/equiv``
+   * - ``rtu_tile``
+     - control
+     - 95 %, 19 of 20 caught
+     - 95 %, 19 of 20 caught, 99 proved by ``tests/equiv``
+
+::
+
+   rtu       before: PASS  mutants      2 of 2 items passed, 834 s
+             after:  PASS  mutants      2 of 2 items passed, 738 s
+   rtu_tile  before: PASS  mutants      2 of 2 items passed, 211 s
+                     note: all: 90.0% by the design's own bench alone, which is what binds at a release
+             after:  PASS  mutants      2 of 2 items passed, 173 s
+                     note: all: 90.0% by the design's own bench alone, which is what binds at a release
+
+Tile 16 now hangs ``test=random,seed=2`` where it failed it before, which
+counts as caught. No other verdict changed on either level. The top's twelve
+runs took 24.6 s before and 23.9 s after, one after another on the same
+machine, which is within the spread between runs. ``core_reset`` grew from
+6,139 to 6,819 cycles, ``axi_reset`` from 11,287 to 11,445 and
+``test=random,seed=1`` from 21,565 to 21,969. The tile bench's changed runs
+take about 0.1 s each.
+
+Still surviving: top 4 and 9, which no test from the specification can see,
+and top 111, argued and not proved. Coverage and gate-level simulation were
+not run. The proofs start from registers and memories at zero, as the tool's
+own do, so a node bank that powers up with other contents is covered by the
+argument that no read reaches a line before its fill, not by the proof.

@@ -78,7 +78,7 @@ top = "tile_bench"
 files = ["tests/unit/tile_bench.sv"]
 inc = ["tests/unit"]
 plusargs = [
-  "+case=tile_scales +seed=1",
+  "+case=tile_scales +seed=1 +early=1 +reset=900",
   "+case=tile_near +seed=2 +latency=3 +miss=10 +mismatch=5 +ready=60 +grant=80 +update=7",
   "+case=tile_grid +seed=3 +latency=8 +miss=25 +mismatch=10 +ready=20 +update=6",
   "+case=tile_deep +seed=4 +latency=4 +miss=10 +mismatch=10 +ready=50 +update=5",
@@ -89,5 +89,5 @@ plusargs = [
   "+case=tile_face +seed=10 +spread=1 +latency=5 +miss=10 +ready=70 +update=3",
   "+case=tile_grid +seed=9 +spread=1 +miss=5 +mismatch=5 +ready=80",
   "+case=tile_owner +seed=12 +spread=1",
-  "+case=tile_sticky +then=tile_carry +seed=14 +ready=50",
+  "+case=tile_sticky +then=tile_carry +seed=14 +ready=50 +early=1",
 ]

@@ -1080,9 +1080,11 @@ module rtu_tb;
       last_access = 0;
     end else begin
       // A write and a read that both waited at the choice, one edge ahead of the handshake, are
-      // taken in turn, so the kind accepted must differ from the access before it
+      // taken in turn, so the kind accepted must differ from the access before it; after an AXI
+      // reset the read goes first
       if ((aw_handshake || ar_handshake) && write_waited && read_waited) begin
         contended_accesses++;
+        if (last_access == 0 && aw_handshake) fail("a write was taken ahead of a waiting read after an AXI reset");
         if (last_access == 1 && aw_handshake) fail("a write was taken twice in a row while a read waited");
         if (last_access == 2 && ar_handshake) fail("a read was taken twice in a row while a write waited");
       end
@@ -1460,13 +1462,14 @@ module rtu_tb;
     note($sformatf("%0d fetches at most outstanding, %0d beats interleaved", most_outstanding, interleaved_beats));
   endtask
 
-  // Random stimulus on the run's own case, then on three cases of the tile bench that reach
-  // saturating arithmetic, deep cancellation, carries across the whole plane adder, restarts
-  // whose threshold ties with the entries, and near planes that only a sticky bit orders
+  // Random stimulus on the run's own case, then on cases of the tile bench that reach
+  // saturating arithmetic, deep cancellation, differences of one unit in the last place,
+  // carries across the whole plane adder, restarts whose threshold ties with the entries, and
+  // near planes that only a sticky bit orders
   task automatic run_random();
-    string tile_cases [3];
+    string tile_cases [$];
     run_plain("random", 1, 1'b1);
-    if (seed % 2) tile_cases = '{"tile_edges", "tile_near", "tile_carry"};
+    if (seed % 2) tile_cases = '{"tile_edges", "tile_near", "tile_carry", "tile_cancel"};
     else tile_cases = '{"tile_face", "tile_deep", "tile_sticky"};
     foreach (tile_cases[index]) begin
       case_name = tile_cases[index];
@@ -1562,7 +1565,6 @@ module rtu_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] value;
     int owed = 0;
     start_run("misses");
     enable_intake(info[0]);
@@ -1592,22 +1594,28 @@ module rtu_tb;
     send_queue.delete();
     #(period_ns / 4.0);
     rst_n = 1'b1;
-
-    note($sformatf("core reset released, %0d rays dropped; AXI access at once and in the first cycle after", count_dropped));
-    @(posedge axi_clk);
-    expect_register(STATUS_ADDR, 32'h0, "STATUS as the core reset ends");
-    while (core_acting) @(posedge clk);
-    @(posedge axi_clk);
-    read_status(value);
-    if (value[0] || value[1] && !root_ready)
-      fail($sformatf("STATUS reads 0x%08h in the first cycle after the core reset, before the root was loaded", value));
+    note($sformatf("core reset released, %0d rays dropped; STATUS read and rays offered in the first cycle after it",
+                   count_dropped));
+    queue_rays(1, 1'b0);
+    first_access_after_core_reset(edge_now());
     expect_register(CTRL_ADDR, 32'h1, "CTRL after core reset");
     expect_register(ROOT_ADDR, info[0] & 32'hFFFF_FFC0, "ROOT after core reset");
-    note("traffic again");
-    queue_rays(1, 1'b0);
-    dispatch_on = 1'b1;
     wait_idle(edge_limit, "traffic after reset");
     check_quiet(1);
+
+    // Reset the core again with nothing in flight, then offer a few rays from the first cycle after it
+    note("core reset alone, with no ray in flight");
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    dispatch_on = 1'b0;
+    wait_edges(CORE_RESET_EDGES + 2);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    for (int ray = 0; ray < 8; ray++) send_queue.push_back(ray);
+    first_access_after_core_reset(edge_now());
+    wait_idle(edge_limit, "rays after the idle core reset");
+    check_quiet(-1);
 
     // Reset again in test mode, where the reset acts and ends two edges sooner and the credits
     // must still follow in time
@@ -1629,8 +1637,28 @@ module rtu_tb;
     check_quiet(-1);
   endtask
 
-  task automatic run_axi_reset();
+  // Read STATUS so that the RTU sees the read at the first axi_clk edge at or after the edge at
+  // which the core logic runs again, and offer the queued rays from that edge. The reset port rose
+  // a quarter period after the release edge.
+  task automatic first_access_after_core_reset(input longint release_edge);
     logic [31:0] value;
+    fork
+      begin
+        while (edge_now() < release_edge + CORE_RESET_EDGES - 1) @(posedge clk);
+        read_status(value);
+        if (value[0] || value[1] && !root_ready)
+          fail($sformatf("STATUS reads 0x%08h in the first cycle after the core reset, before the root was loaded", value));
+      end
+      begin
+        while (edge_now() < release_edge + CORE_RESET_EDGES - 1) @(posedge clk);
+        #(period_ns / 4.0);
+        if (core_low_edges != 0 || !core_acting) fail("rays offered out of step with the end of the core reset");
+        dispatch_on = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_axi_reset();
     int repeats = (ray_count >= 400) ? 1 : (400 + ray_count - 1) / ray_count;
     start_run("mild");
     enable_intake(info[0]);
@@ -1659,11 +1687,7 @@ module rtu_tb;
     repeat (5) @(posedge axi_clk);
     #(period_ns / 2.0);
     axi_rst_n = 1'b1;
-    @(posedge axi_clk);
-    expect_register(CTRL_ADDR, 32'h0, "CTRL in the first cycle after AXI reset");
-    expect_register(ROOT_ADDR, 32'h0, "ROOT after AXI reset");
-    read_status(value);
-    if (value[1]) fail($sformatf("STATUS reads 0x%08h after AXI reset: ROOT_LOADED set", value));
+    first_access_after_axi_reset();
 
     note("rays in flight finish, intake stays closed");
     while (flight_ray.num() != 0) @(posedge clk);
@@ -1676,6 +1700,46 @@ module rtu_tb;
     enable_intake(info[0]);
     wait_idle(edge_limit, "traffic after AXI reset");
     check_quiet(-1);
+
+    // Reset the registers again with nothing in flight; the core's counters must keep their counts
+    note("AXI reset alone, with no ray in flight and no access open");
+    @(posedge axi_clk);
+    #(period_ns / 2.0);
+    axi_rst_n = 1'b0;
+    ctrl_enable = 1'b0;
+    root_model = '0;
+    root_ready = 1'b0;
+    repeat (AXI_RESET_EDGES + 1) @(posedge axi_clk);
+    #(period_ns / 2.0);
+    axi_rst_n = 1'b1;
+    first_access_after_axi_reset();
+    check_quiet(-1);
+  endtask
+
+  // Offer a write and a read together, so that both wait at the edge at which the register logic
+  // runs again. The read must go first and see the reset values. The write goes to an unmapped
+  // address, because a write to ROOT or CTRL would clear ROOT_LOADED itself and hide a reset
+  // that fails to clear it.
+  task automatic first_access_after_axi_reset();
+    logic [31:0] value;
+    longint address_edge;
+    longint data_edge;
+    @(posedge axi_clk);
+    contended_accesses = 0;
+    fork
+      axi_write(12'h00C, 32'hFFFF_FFFF);
+      begin
+        axi_read(ROOT_ADDR, value, address_edge, data_edge);
+        if (value != 0) fail($sformatf("ROOT reads 0x%08h in the first cycle after AXI reset, expected 0", value));
+      end
+    join
+    if (contended_accesses != 1)
+      fail($sformatf("%0d accesses chosen against a waiting one after AXI reset, expected the read alone", contended_accesses));
+    note("read taken ahead of the write in the first cycle after AXI reset");
+    expect_register(12'h00C, 32'h0, "unmapped address written in the first cycle after AXI reset");
+    expect_register(CTRL_ADDR, 32'h0, "CTRL after AXI reset");
+    read_status(value);
+    if (value[1]) fail($sformatf("STATUS reads 0x%08h after AXI reset: ROOT_LOADED set", value));
   endtask
 
   // Free 64-byte place for a copy of the root, at the top of the image

@@ -348,6 +348,64 @@ def carry_count(root, image, rays):
     return count
 
 
+CANCEL_ORIGIN = (1.5, -2.25, 3.0)
+
+
+def unit_below(value):
+    """The FP24 value one unit in the last place below value, in the same binade."""
+    bits = fp24.from_fp32(fp24.fp32_bits(value), fp24.RZ)
+    return fp24.to_fraction((bits + 1) if bits >> 23 else (bits - 1))
+
+
+def scene_cancel(rng):
+    """One node whose origin lies one unit in the last place above each ray's origin on one
+    axis, so the difference n - o cancels down to its lowest bit. Rays that leave that face,
+    or meet it under a t-max of +0, hit nothing; with the difference lost they would take
+    every child on the face."""
+    children = [bvh.Leaf((0, 0, 0), (1, 1, 1)) for _ in range(4)]
+    root = bvh.Node(children)
+    bvh.layout_sequential(root, 0x44000)
+
+    # Planes an eighth apart; children 0, 1 and 3 start on the node's face in x, children 0,
+    # 2 and 3 in y, and children 0 and 2 in z
+    root.origin_bits = tuple(fp24.fp32_bits(value) for value in CANCEL_ORIGIN)
+    root.exponents = (-3 & 0xFF, -3 & 0xFF, -3 & 0xFF)
+    root.planes = [(0, 0, 0, 40, 40, 40), (0, 8, 8, 16, 32, 32), (8, 0, 0, 48, 48, 48),
+                   (0, 0, 16, 255, 24, 255)]
+    image = {root.address // 16 + beat: value for beat, value in enumerate(bvh.encode(root))}
+
+    rays = []
+    for line in range(48):
+        axis = line % 3
+        group = (line // 3) % 3
+        origin = [CANCEL_ORIGIN[a] + rng.choice([1, 2, 3, 5]) * 0.5 + rng.randrange(1, 8) / 16 for a in range(3)]
+        origin[axis] = unit_below(CANCEL_ORIGIN[axis])
+        inverse = [rng.choice([INFINITY, 0x7FC00000, f32_bits(rng.choice([-64.0, 48.0, 1 / 0.07]))]) for _ in range(3)]
+        size = rng.choice([0.125, 0.5, 1.0, 4.0, 1 / 1.7, 3.3])
+        inverse[axis] = f32_bits(-size if group == 0 else size)
+        tmax = f32_bits(0.0) if group == 1 else INFINITY
+        rays.append(traverse.Ray(line, [fp24.fp32_bits(float(v)) for v in origin], inverse, tmax))
+    return root.address, image, rays
+
+
+def cancel_counts(root, image, rays):
+    """Rays whose difference on their axis is one unit in the last place, and rays that leave
+    the face or meet it under a t-max of +0 but still have a leaf."""
+    memory = bvh.Memory(image)
+    node = memory.node(root)
+    single = leaves = 0
+    for ray in rays:
+        terms = traverse.RayTerms(ray)
+        axis = ray.ray_id % 3
+        origin = fp24.from_fp32(node.origin_bits[axis], fp24.RZ)
+        difference = fp24.sub(origin, terms.origin[axis], fp24.RZ)
+        if fp24.to_fraction(difference) == abs(fp24.to_fraction(origin) - unit_below(fp24.to_float(origin))):
+            single += 1
+        if (ray.ray_id // 3) % 3 != 2 and traverse.traverse(memory, root, ray).leaves:
+            leaves += 1
+    return single, leaves
+
+
 def patch_origin(image, node, axis, bits):
     """Overwrite one origin of a node in the image, after quantisation."""
     word = node.address // 16 + 1
@@ -427,7 +485,8 @@ def edge_counts(root, image, rays):
 
 SCENES = [("scales", scene_scales, 21), ("near", scene_near, 22), ("grid", scene_grid, 23),
           ("deep", scene_deep, 24), ("edges", scene_edges, 25), ("face", scene_face, 26),
-          ("owner", scene_owner, 27), ("sticky", scene_sticky, 28), ("carry", scene_carry, 29)]
+          ("owner", scene_owner, 27), ("sticky", scene_sticky, 28), ("carry", scene_carry, 29),
+          ("cancel", scene_cancel, 30)]
 
 
 def ray_word(ray):
@@ -510,6 +569,12 @@ def main():
             print("tile_carry: %d of %d rays with a plane on the power of two of the adder's window" % (count, len(rays)))
             if count != len(rays):
                 sys.exit("tile_carry has rays whose planes miss the power of two")
+        if name == "cancel":
+            single, leaves = cancel_counts(root, image, rays)
+            print("tile_cancel: %d of %d rays one unit in the last place from the node's origin, "
+                  "%d of the rays that must miss with a leaf" % (single, len(rays), leaves))
+            if single != len(rays) or leaves:
+                sys.exit("tile_cancel has rays off the node's origin by more than a unit, or with leaves they must miss")
 
 
 if __name__ == "__main__":

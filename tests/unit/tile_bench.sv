@@ -25,6 +25,7 @@ module tile_bench;
   int seen [MAX_RAYS];
   bit tmax_taken;
   int started_slot;
+  bit reset_done = 1'b0;
 
   always begin
     #(period_ns / 2.0) clk = 1'b1;
@@ -99,7 +100,8 @@ module tile_bench;
   endtask
 
   // Load the first case and the run's settings; +then names a case that
-  // follows it after a reset of the tile
+  // follows it after a reset of the tile, and +reset the cycle of a reset in
+  // mid-traffic
   initial begin
     string first_case;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -149,6 +151,19 @@ module tile_bench;
     end
 
     serve_tile();
+
+    // Reset the tile once with rays in flight, as a core reset of the top does, and run the
+    // case again from its first ray
+    if (reset_at > 0 && cycle == reset_at && !reset_done) begin
+      reset_done = 1'b1;
+      if (slot_busy == '0) begin
+        complain($sformatf("no ray in flight at cycle %0d for the tile reset", reset_at));
+      end
+      $display("case %s: tile reset at cycle %0d with %0d rays in flight and %0d finished", case_name, cycle,
+               $countones(slot_busy), finished);
+      load_case(case_name);
+      restart_host();
+    end
 
     // Finish when every ray is done and freed
     if (finished == ray_count && next_ray == ray_count && slot_busy == '0) begin

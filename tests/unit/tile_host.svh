@@ -12,6 +12,12 @@
   // and output registers of the tile.
   localparam int START_CYCLES = 6;
 
+  // Reset timing as the top drives it: the port rises at cycle 8, and the top's own logic, one
+  // reset register further on, first drives the tile two cycles later
+  localparam int RESET_END = 8;
+  localparam int FIRST_DRIVE = 2;
+  localparam int LOAD_BEATS = 4;
+
   logic rst_n = 1'b0;
 
   // Run settings
@@ -24,6 +30,8 @@
   int update_mode = 0;
   int seed = 1;
   int spread = 0;
+  int early = 0;
+  int reset_at = 0;
   int ray_count;
   int root_address;
 
@@ -137,6 +145,8 @@
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("slots=%d", slots));
     void'($value$plusargs("spread=%d", spread));
+    void'($value$plusargs("early=%d", early));
+    void'($value$plusargs("reset=%d", reset_at));
     void'($urandom(seed));
   endtask
 
@@ -168,18 +178,26 @@
     end
   endtask
 
+  // First cycle of starts and grants; with +early=1 the root copy loads from the first cycle
+  // that the top can drive after the reset, and the first ray starts right after it
+  function automatic int start_cycle();
+    return early != 0 ? RESET_END + FIRST_DRIVE + LOAD_BEATS : 25;
+  endfunction
+
   // Open a cycle: clear last cycle's pulses, end the reset and load the root copy
   task automatic begin_cycle();
+    int load_at;
     cycle <= cycle + 1;
     start_valid <= 1'b0;
     tmax_valid <= 1'b0;
     release_valid <= 1'b0;
     grant_valid <= 1'b0;
     out_ready <= 1'b0;
-    if (cycle == 8) begin
+    if (cycle == RESET_END) begin
       rst_n <= 1'b1;
     end
-    if (cycle == 12) begin
+    load_at = early != 0 ? RESET_END + FIRST_DRIVE : 12;
+    if (cycle == load_at) begin
       send_burst(cycle + 1, 2'd2, 0, node_at(root_address));
     end
   endtask
@@ -200,7 +218,7 @@
   task automatic start_next_ray(output int slot);
     int first;
     slot = -1;
-    if (cycle > 24 && next_ray < ray_count && ($urandom % 4) != 0) begin
+    if (cycle >= start_cycle() && next_ray < ray_count && ((early != 0 && cycle == start_cycle()) || ($urandom % 4) != 0)) begin
       first = spread != 0 ? int'($urandom % slots) : 0;
       for (int step = 0; step < slots; step++) begin
         int s;
@@ -256,7 +274,7 @@
       seen_root = req_root;
       seen_fetch = req_fetch;
     end
-    if (cycle % 4 == 0 && cycle > 24 && int'($urandom % 100) < grant_percent) begin
+    if (cycle % 4 == 0 && cycle >= start_cycle() && int'($urandom % 100) < grant_percent) begin
       if (fill_ray.size() != 0 && fill_time[0] <= cycle) begin
         send_burst(cycle + 3 + latency, 2'd0, fill_ray[0], node_at(fill_addr[0]));
         void'(fill_ray.pop_front());

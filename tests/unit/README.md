@@ -34,7 +34,10 @@ the model, and lists the settings of each run (burst latency, miss and
 mismatch rates, how often records are taken, t-max updates).
 `tile_bench.sv` checks the records against the cases that
 `make_tile_cases.py` writes into `tests/cases/tile_*`, and ends with
-`BENCH PASS`. With `+then=NAME` it resets the tile and runs a second case.
+`BENCH PASS`. With `+then=NAME` it resets the tile and runs a second case,
+with `+reset=N` it resets the tile at cycle N with rays in flight and runs
+the case again, and with `+early=1` it loads the root copy and starts the
+first ray in the first cycles that the top could after each reset.
 Its runs are the extra bench of `signoff/rtu_tile.toml`.
 
 `icg_model.sv` is a behavioural model of the ASAP7 clock-gate cell for

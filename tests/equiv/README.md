@@ -1,0 +1,26 @@
+# Equivalence proofs of mutants
+
+Some mutants of the sign-off mutant check change nothing that an input at the ports can see, and the sign-off tool's own proof does not settle them within its time limit. `prove.py` proves those with Yosys and ABC on the unit that holds the mutant. Run it from the project's root:
+
+    tests/equiv/prove.py                  # every proof, about 9 minutes
+    tests/equiv/prove.py "rtu_tile 26"    # one proof
+    tests/equiv/prove.py --keep ...       # keep the work folders
+
+For each proof the script copies the unit's source into a temporary folder outside the repository and makes the mutation there as an exact text edit. It renames the mutated module, builds a miter of the original and the copy, and proves that the miter's output never rises. It then builds a control, a similar change that is visible, and that control must give a counterexample. This shows that the miter can see a difference. The script prints a line for each step and ends with `PASS`, or with `FAIL` and a nonzero exit when a proof is not found, a control shows no difference, a tool is missing or an edit no longer matches the source. It needs `yosys` with the slang frontend and `yosys-abc`.
+
+| Proof | Mutant | Unit and miter | Control |
+|---|---|---|---|
+| `rtu 99` | `rtu_sort4`: `sorted_valid` stuck at 1 | `rtu_box_tester`, every output (`box_tester_miter.v`) | `sorted_valid` stuck at 0 |
+| `rtu 102, bank pins` | `rtu_node_buffer`: bank 2 address bit 4 inverted at the SRAM's pins | node buffer, bank 2's SRAM and read register, everything the top sees (`node_bank_miter.v`) | bit 4 inverted for reads only |
+| `rtu 102, register pin` | the same bit inverted at the register's output, so that its hold path sees it too | node buffer against the original with bank 2's address reordered (`buffer_miter.v`) | the original's own address order |
+| `rtu 102, word order` | | bank 2's SRAM and read register with the reordered address against the plain bank (`bank_order_miter.v`) | the order applied to reads only |
+| `rtu_tile 26` | `rtu_plane`, far plane: `offset[2]` stuck at 1 as the condition of the trailing-zero count | far-plane unit fed by `rtu_plane_setup` (`plane_miter.v`) | `offset[0]` left out of the count |
+| `rtu_tile 99` | `rtu_box_tester`: `next_tag[1]` inverted in every cycle without a beat 0 | box tester's ring reads, bursts on the frame grid (`ring_miter.v`) | the same mutant with beat 0 in any cycle |
+
+Every proof starts from all registers and memories at zero, as the sign-off tool's own proofs do, and holds `scan_en` at 0. The clock gates are modelled by `tests/unit/icg_model.sv`, and the clock toggles at every solver step. The node-bank SRAM is `tb/models/fakeram_256x128.v`, the sign-off configuration's model. A proof shows that the miter's output stays low, by signal correspondence and property-directed reachability (`&scorr`, `pdr`), or by a 40-frame bounded check and 40-step induction (`bmc3`, `ind`).
+
+Three proofs rest on more than the miter itself.
+
+- Mutant 102 at the register's output inverts bit 4 on beats 0 and 2 of every frame, because the register's hold path reads the inverted bit. The two-part proof shows that the mutated buffer drives bank 2 with the original's address reordered, and that a bank behind that reordering reads back what a plain bank does for any sequence at its pins. Together they cover the mutant. The bank-pins proof covers the reading in which only the SRAM sees the inverted bit.
+- `rtu_tile 26` drives the plane unit from `rtu_plane_setup` with a free *d* and *s* that are held, and a free offset in every cycle. This is how the box tester holds a node's axis constants while the offsets of its children pass. Every constant then agrees with *d* and *s*, as it does in the tile.
+- `rtu_tile 99` lets beat 0 arrive only at the start of a frame, because every burst of the top takes a whole frame (Specification, Tile interface and Data flow). The frame counter restarts from any phase at each reset. The miter compares what the rest of the tester reads of the ring and the tags: the node's facts taken from the ring at stages 11 and 14, and bit 0 of every tag. Nothing else reads the ring, the tags or `next_tag`, so equal reads mean equal outputs. The control shows that the mutant is visible when beat 0 may arrive in any cycle.
