@@ -316,11 +316,18 @@ $(eval $(call top_routed_stage,cts,9_cts.odb,flow/rtu/cts.tcl,detail_place,$(TOP
 $(eval $(call top_routed_stage,global_route,10_global_route.odb,flow/rtu/global_route.tcl,cts,$(TOP)/9_cts.odb))
 $(eval $(call top_routed_stage,route_repair,10_route_repair.odb,flow/rtu/route_repair.tcl,global_route,$(TOP)/10_global_route.odb,flow/rtu/margins.tcl))
 $(eval $(call top_routed_stage,tile_clock,10_tile_clock.odb,flow/rtu/tile_clock.tcl,route_repair,$(TOP)/10_route_repair.odb,flow/rtu/clock.tcl))
-# The second repair is the last before the detailed route, which keeps its
-# routes. A full reroute after it, as in earlier builds, routed every net
-# again and took setup from +1.3 to -34.3 ps.
 $(eval $(call top_routed_stage,clock_repair,10_clock_repair.odb,flow/rtu/route_repair.tcl,tile_clock,$(TOP)/10_tile_clock.odb,flow/rtu/margins.tcl))
-$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb,,$(TOP_ROUTE_CORES)))
+# The repairs route what they change incrementally, and the router keeps
+# the other nets where they lie, which crowds M6 over the macro row: on
+# the second repair's routes 13,009 M6 gcells held more guides than free
+# tracks, and the detailed route stalled at 3,128 violations after eight
+# iterations. The repaired netlist is therefore routed again in full
+# (4,563 such gcells), on one thread as the router uses no more. A third
+# repair on the full routes took them to 9,826 with 409 buffers on 341
+# nets, so the last repairs are left to the timing ECO, which routes the
+# nets that it changes in detail.
+$(eval $(call top_routed_stage,reroute,10_reroute.odb,flow/rtu/global_route.tcl,clock_repair,$(TOP)/10_clock_repair.odb,,1))
+$(eval $(call top_routed_stage,detail_route,11_detail_route.odb,flow/common/detail_route.tcl,reroute,$(TOP)/10_reroute.odb,,$(TOP_ROUTE_CORES)))
 $(eval $(call top_routed_stage,names,11_names.odb,flow/rtu/names.tcl,detail_route,$(TOP)/11_detail_route.odb,flow/rtu/clock.tcl))
 # Threshold-voltage ECO on the extracted routes: the eco stage chooses the
 # swaps (its session's global router takes wires off the swapped cells'
@@ -369,12 +376,13 @@ $(TOP)/views/rtu_%.lib: $(TOP)/keys/views.key $(TOP)/final.odb $(TILE_ROUTED_VIE
 	@mkdir -p $(@D)
 	$(call openroad_stage,rtu,views_$*,flow/common/abstract.tcl,$(TOP)/final.odb,$(TOP_ENV) FLOW_VIEW=$* FLOW_SPEF=$(TOP)/final.spef)
 
-.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-detail-route top-eco top-eco-repair top-final top-gds top-views
+.PHONY: top-cts top-global-route top-route-repair top-tile-clock top-clock-repair top-reroute top-detail-route top-eco top-eco-repair top-final top-gds top-views
 top-cts: $(TOP)/9_cts.odb
 top-global-route: $(TOP)/10_global_route.odb
 top-route-repair: $(TOP)/10_route_repair.odb
 top-tile-clock: $(TOP)/10_tile_clock.odb
 top-clock-repair: $(TOP)/10_clock_repair.odb
+top-reroute: $(TOP)/10_reroute.odb
 top-detail-route: $(TOP)/11_detail_route.odb
 top-eco: $(TOP)/12_eco.odb
 top-eco-repair: $(TOP)/14_eco_repair2.odb
