@@ -390,7 +390,8 @@ counts. You choose a run with ``+test=NAME`` and, for the random runs,
    * - ``rebuild``
      - ``rebuild``
      - The second image loaded after ``BUSY`` clears, with the root at the
-       same address
+       same address. Then ``ROOT`` is written beside ray accepts, as given
+       under "Root writes against ray accepts"
    * - ``random``
      - ``basic`` (seed 1), ``order`` (seed 2)
      - Random stimulus on the run's case, then on cases of the tile bench:
@@ -645,6 +646,55 @@ flight, an access in exactly the first cycle after each reset (with the read
 first after an AXI reset), and the tile's reset in mid-traffic and the first
 cycle after it in the tile bench. The four-state check below covers what a
 two-state simulator cannot see after a reset.
+
+Root writes against ray accepts
+-------------------------------
+
+A ``ROOT`` write with ``ENABLE`` set clears ``ROOT_LOADED`` a few cycles
+after its write data is taken, and the root copies reload once no ray is in
+flight. A ray accepted in the same cycles must not let a load start beside
+it. The ``rebuild`` run sweeps the write against the accept of the first of
+two rays, from 3 cycles before the write data is taken to 8 cycles after,
+which is the close margin of the interface specification (Root copies and
+intake). Each offset is met in every cycle of the four-cycle frame. Writes
+are taken at ``axi_clk`` edges and the frame counter starts when the core
+reset ends, so the sweep runs twice, the second time after a core reset
+that ends one cycle later against ``axi_clk``. The run measures the cycles
+from the launch of a write to its data handshake with a write of ``CTRL``
+that keeps ``ENABLE`` set, and stops with an error when a write misses its
+offset.
+
+Every write changes hierarchy. The root address changes at every second
+write, between 0x50000 and a copy of the root at the top of the image, so
+half of the writes give the address that is already loaded. The
+testbench's L1 serves the other image of the case from the root fetch of
+the reload onward. That fetch is issued only with no ray in flight, so
+every ray must send the leaf requests of the image that was loaded when it
+was accepted. The rays are the 24 that the two images tell apart with the
+fewest leaf requests. The sweep adds 48 writes and about 38,000 cycles to
+the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Run
+     - What is checked
+   * - ``ROOT`` written with ``ENABLE`` set, within a few cycles of a ray
+       accept
+     - ``rebuild``
+     - Rays accepted before the write data is taken, or while intake is
+       still open after it, send the leaves of the old image, and later rays
+       wait for the reload and send those of the new one. The root fetch
+       carries tag 0 and is issued with no ray in flight and no other fetch
+       outstanding, no fetch is issued while it is outstanding, and no tag
+       is used again while its fetch is outstanding. Before the intake
+       counted a ray as active from the cycle in which it can be accepted,
+       the run failed in the second frame alignment at an offset of 4
+       cycles, with the root fetched beside a ray in flight. That ray's
+       leaves were right, because its root test came before the new root
+       reached the copies
 
 Coverage and mutants
 --------------------

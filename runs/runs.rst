@@ -199,3 +199,12 @@ and fill.
      - not run (incremental routes)
      - 0 after 7 and 5 router iterations; sign-off DRC passes
      - 41,162 cells, die 609.6 x 317.5 um
+   * - ``top_read_registers``
+     - rtu
+     - synthesis to detailed route with the node-bank read registers; ECO, final and sign-off not reached
+     - -29.1 (full reroute); -95.4 routed in detail
+     - -509.6 (full reroute); -5,736.5 routed
+     - +5.9 ps (full reroute); -12.1 ps routed, at FF
+     - none (global route and full reroute)
+     - 0 after 14 router iterations on the full reroute (80 min on 14 threads); stalled at 3,128 after 7 on the repaired routes
+     - 45,623 cells, die 609.6 x 317.5 um

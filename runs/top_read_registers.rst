@@ -189,6 +189,19 @@ the number of changed nets. The detailed route runs on the full reroute,
 and the timing ECO takes the last repairs, routing the nets that it
 changes in detail.
 
+On the full reroute the detailed route reached no violations in 14
+iterations (80 min 23 s, 14 threads)::
+
+   violations after each iteration: 28,945  7,568  6,412  690  286  167  95  67  51  51  44  38  38  0
+
+Its own report, before the timing ECO::
+
+   detail_route: WNS -95.4 ps, TNS -5736.5 ps at SS
+   detail_route: hold WNS -12.1 ps, TNS -40.3 ps at FF
+
+The ECO stages, the final database and the sign-off run were not reached
+in this pass.
+
 The reroute ran outside make, with the stage's script and one thread, as
 the stage now sets, and its database was put in place of the stage's
 output; its report lines are those of that run.

@@ -43,6 +43,13 @@ module rtu_tb;
   // Cycles after a core reset within which the first 8 credits must arrive
   localparam int GRANT_CYCLES = 8;
 
+  // ROOT sweep: the first of two rays is offered from three cycles before the write data is taken
+  // to the end of the close margin
+  localparam int SWEEP_RAYS = 2;
+  localparam int SWEEP_POOL = 24;
+  localparam int OFFSET_FIRST = -3;
+  localparam int OFFSET_LAST = CLOSE_MARGIN;
+
 
   // Ray checks
   localparam int CHECK_FIRST = 0;
@@ -267,6 +274,19 @@ module rtu_tb;
   bit race_next_known = 1'b0;
   logic [31:0] race_next_id = '0;
   bit race_checked = 1'b0;
+
+  // ROOT written beside a ray accept
+  bit track_image = 1'b0;
+  bit image_pending = 1'b0;
+  bit image_next = 1'b0;
+  bit sweep_on = 1'b0;
+  longint root_write_edge = -1;
+  longint write_data_edge = -1;
+  longint sweep_accept_edge = -1;
+  int sweep_before = 0;
+  int sweep_window = 0;
+  int sweep_after = 0;
+  longint sweep_latest = -1000;
 
   // Core reset in mid-traffic
   bit reset_arm = 1'b0;
@@ -585,6 +605,17 @@ module rtu_tb;
       race_next_known = 1'b1;
       race_next_id = offer_id;
     end
+    if (sweep_on) begin
+      if (sweep_accept_edge < 0) sweep_accept_edge = edge_index;
+      if (root_write_edge < 0 || edge_index <= root_write_edge) begin
+        sweep_before++;
+      end else if (!root_ready) begin
+        sweep_window++;
+        if (edge_index - root_write_edge > sweep_latest) sweep_latest = edge_index - root_write_edge;
+      end else begin
+        sweep_after++;
+      end
+    end
   endtask
 
   // While slots are matched to rays by their first leaf request, offer no ray whose first
@@ -641,12 +672,23 @@ module rtu_tb;
       end
     end
     if (open >= 2) fail($sformatf("third outstanding fetch (0x%08h, tag %0d): more than 8 beats owed", node_req_addr, node_req_tag));
+    for (int entry = 0; entry < 4; entry++)
+      if (fetch_valid[entry] && fetch_root[entry])
+        fail($sformatf("fetch of 0x%08h (tag %0d) while the root copies load from 0x%08h", node_req_addr, node_req_tag,
+                       fetch_addr[entry]));
     if (node_req_addr == root_model) begin
       if (flight_ray.num() != 0)
         fail($sformatf("root 0x%08h fetched with %0d rays in flight", node_req_addr, flight_ray.num()));
       if (node_req_tag != 0) fail($sformatf("root copies loaded with tag %0d, not 0", node_req_tag));
+      if (open != 0) fail($sformatf("root 0x%08h fetched with %0d other fetches outstanding", node_req_addr, open));
       if (!ctrl_enable && !(close_edge >= 0 && edge_index <= close_edge + CLOSE_MARGIN))
         fail($sformatf("root 0x%08h fetched with ENABLE clear", node_req_addr));
+
+      // No ray is in flight at a root load, so the L1 can change images here
+      if (image_pending && flight_ray.num() == 0) begin
+        image_select = image_next;
+        image_pending = 1'b0;
+      end
     end
     if (node_req_addr[5:0] != 0) fail($sformatf("fetch address 0x%08h is not 64-byte aligned", node_req_addr));
     if (node_req_addr >= 32'h0010_0000) fail($sformatf("fetch address 0x%08h lies outside the node image", node_req_addr));
@@ -714,6 +756,7 @@ module rtu_tb;
         if (fetch_root[chosen] && fetch_addr[chosen] == root_model && ctrl_enable) begin
           root_ready = 1'b1;
           close_edge = -1;
+          if (track_image) check_mode = image_select ? CHECK_SECOND : CHECK_FIRST;
         end
       end
     end else begin
@@ -1122,6 +1165,7 @@ module rtu_tb;
   // Register model, updated when the write is accepted
   task automatic model_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    write_data_edge = edge_now();
     if (addr == CTRL_ADDR && strobe[0]) begin
       if (!data[0]) begin
         if (root_ready) close_edge = edge_now();
@@ -1130,6 +1174,7 @@ module rtu_tb;
       ctrl_enable = data[0];
     end
     if (addr == ROOT_ADDR) begin
+      root_write_edge = edge_now();
       root_model = ((root_model & ~mask) | (data & mask)) & 32'hFFFF_FFC0;
       if (root_ready) close_edge = edge_now();
       root_ready = 1'b0;
@@ -1742,20 +1787,26 @@ module rtu_tb;
     if (value[1]) fail($sformatf("STATUS reads 0x%08h after AXI reset: ROOT_LOADED set", value));
   endtask
 
-  // Free 64-byte place for a copy of the root, at the top of the image
+  // Free 64-byte place for a copy of the root, at the top of both images
   function automatic logic [31:0] free_place();
-    for (int word = IMAGE_WORDS - 4; word >= 0; word -= 4)
-      if (image_first[word] == 0 && image_first[word + 1] == 0 && image_first[word + 2] == 0 && image_first[word + 3] == 0)
-        return 32'(word) * 16;
+    for (int word = IMAGE_WORDS - 4; word >= 0; word -= 4) begin
+      bit free = 1'b1;
+      for (int beat = 0; beat < 4; beat++) if (image_first[word + beat] != 0 || image_second[word + beat] != 0) free = 1'b0;
+      if (free) return 32'(word) * 16;
+    end
     return '0;
   endfunction
 
-  // Copy the root node to a free place
+  // Copy the root node to a free place, in the second image too
   task automatic copy_root(input logic [31:0] root, output logic [31:0] place);
     place = free_place();
     if (place == 0) fail("no free place in the image for a copy of the root");
     for (int beat = 0; beat < 4; beat++) image_first[(place >> 4) + beat] = image_first[(root >> 4) + beat];
     image_first[place >> 4][95:64] = place;
+    if (have_second) begin
+      for (int beat = 0; beat < 4; beat++) image_second[(place >> 4) + beat] = image_second[(root >> 4) + beat];
+      image_second[place >> 4][95:64] = place;
+    end
   endtask
 
   function automatic bit root_fetch_open(input logic [31:0] address);
@@ -1916,6 +1967,150 @@ module rtu_tb;
     queue_rays(1, 1'b0);
     axi_write(CTRL_ADDR, 32'h1);
     wait_idle(edge_limit, "second image");
+    check_quiet(-1);
+    sweep_root_writes();
+  endtask
+
+  function automatic int request_count(input int set, input int ray);
+    int position = expected_start(set, ray);
+    int count = 0;
+    while (expected_word(set, position + count) != DONE_WORD) count++;
+    return count;
+  endfunction
+
+  function automatic bit images_agree(input int ray);
+    int count = request_count(SET_FIRST, ray);
+    if (count != request_count(SET_SECOND, ray)) return 1'b0;
+    for (int position = 0; position < count; position++)
+      if (words_first[index_first[ray] + position] != words_second[index_second[ray] + position]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit fetch_open();
+    for (int entry = 0; entry < 4; entry++) if (fetch_valid[entry]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The frame counter starts when the core reset ends, and writes are taken at axi_clk edges, so
+  // a write at a given offset from a ray's accept meets only two of the four cycles of a frame.
+  // A core reset alone that ends one cycle later against axi_clk gives the other two.
+  task automatic shift_frame();
+    int end_parity = int'(core_reset_end % 2);
+    check_quiet(-1);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    wait_edges(CORE_RESET_EDGES + 2);
+    if ((edge_now() + CORE_RESET_EDGES) % 2 == end_parity) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    wait_edges(CORE_RESET_EDGES + 1);
+    if (core_acting || core_reset_end % 2 == end_parity)
+      fail($sformatf("the core reset that shifts the frame ended at edge %0d, in step with the last one", core_reset_end));
+    note($sformatf("core reset alone, ended at edge %0d, one cycle later against axi_clk", core_reset_end));
+  endtask
+
+  // Write ROOT with ENABLE set at every offset around the accept of a ray, two rays a write, in
+  // every cycle of the frame. Each write changes images, and every other pair of writes moves
+  // the root to a copy, so a ray that runs on the wrong root copy sends the other image's
+  // leaves. The L1 changes images at the root fetch of the reload, when no ray may be in
+  // flight, so each ray's leaves must match the image loaded when it was accepted.
+  task automatic sweep_root_writes();
+    logic [31:0] root = info[0] & 32'hFFFF_FFC0;
+    logic [31:0] place;
+    int chosen [$];
+    int next_ray = 0;
+    int trial = 0;
+    int axi_parity;
+    longint lead;
+    set_stimulus("quiet");
+    copy_root(root, place);
+
+    // Rays that the two images tell apart, those with the fewest leaf requests, which are mostly
+    // the shorter traversals
+    for (int total = 1; total <= 64 && chosen.size() < SWEEP_POOL; total++)
+      for (int ray = 0; ray < ray_count && chosen.size() < SWEEP_POOL; ray++)
+        if (!images_agree(ray) && request_count(SET_FIRST, ray) + request_count(SET_SECOND, ray) == total) chosen.push_back(ray);
+    if (chosen.size() < SWEEP_RAYS) fail($sformatf("only %0d rays of case %s differ between its images", chosen.size(), case_name));
+
+    // Cycles from a write launched at an axi_clk edge to its write data handshake, from a write
+    // of ENABLE 1, which leaves ROOT_LOADED set
+    @(posedge axi_clk);
+    axi_parity = int'(edge_now() % 2);
+    lead = edge_now();
+    axi_write(CTRL_ADDR, 32'h1);
+    lead = write_data_edge - lead;
+    note($sformatf("ROOT written beside ray accepts: root 0x%08h and its copy at 0x%08h, %0d rays, write data taken %0d cycles after its launch",
+                   root, place, chosen.size(), lead));
+    track_image = 1'b1;
+
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      if (alignment == 1) shift_frame();
+      sweep_on = 1'b1;
+      for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          logic [31:0] address = trial[1] ? place : root;
+          bit image = !image_select;
+          int residue = int'((axi_parity + offset + lead + 64) % 2) + 2 * frame;
+          longint offer_edge;
+          longint start;
+
+          // Open intake, nothing in flight
+          start = edge_now();
+          while (send_queue.size() != 0 || offer_on || flight_ray.num() != 0 || fetch_open() || !root_ready) begin
+            @(posedge clk);
+            if (edge_now() - start > 5000) fail($sformatf("ROOT sweep trial %0d did not settle; %s", trial, state_text()));
+          end
+          do begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            if (edge_now() - start > 5000) fail($sformatf("ray_in_ready stayed low after the reload of trial %0d", trial));
+          end while (!ray_in_ready);
+
+          // The first ray is accepted at offer_edge if intake is still open
+          offer_edge = edge_now() + 16 + (offset + lead > 0 ? offset + lead : 0);
+          while (offer_edge % 4 != residue) offer_edge++;
+          root_write_edge = -1;
+          sweep_accept_edge = -1;
+          image_next = image;
+          image_pending = 1'b1;
+          fork
+            begin
+              while (edge_now() < offer_edge - 2) @(posedge clk);
+              #(period_ns / 4.0);
+              for (int ray = 0; ray < SWEEP_RAYS; ray++) send_queue.push_back(chosen[(next_ray + ray) % chosen.size()]);
+            end
+            begin
+              while (edge_now() < offer_edge - offset - lead) @(posedge clk);
+              axi_write(ROOT_ADDR, address);
+            end
+          join
+          next_ray += SWEEP_RAYS;
+          if (offer_edge - root_write_edge != offset)
+            fail($sformatf("ROOT sweep trial %0d: write data taken at edge %0d, %0d cycles from the offer, not %0d", trial,
+                           root_write_edge, offer_edge - root_write_edge, offset));
+
+          // Rays finish, and the copies reload from the new root
+          start = edge_now();
+          while (send_queue.size() != 0 || offer_on || flight_ray.num() != 0 || image_pending || !root_ready) begin
+            @(posedge clk);
+            if (edge_now() - start > 5000)
+              fail($sformatf("ROOT sweep trial %0d: the root copies did not reload from 0x%08h; %s", trial, address, state_text()));
+          end
+          note($sformatf("trial %0d: ROOT 0x%08h (image %0d) taken at edge %0d, first ray offered %0d cycles from it and accepted at %0d",
+                         trial, address, image + 1, root_write_edge, offset, sweep_accept_edge));
+          trial++;
+        end
+      end
+      sweep_on = 1'b0;
+    end
+
+    if (sweep_before == 0 || sweep_after == 0)
+      fail($sformatf("ROOT sweep: %0d rays accepted before a write and %0d after a reload; both must occur", sweep_before,
+                     sweep_after));
+    note($sformatf("ROOT sweep: %0d writes; %0d rays accepted up to the write, %0d after it on the old root (latest %0d cycles after), %0d after the reload",
+                   trial, sweep_before, sweep_window, sweep_window > 0 ? sweep_latest : 0, sweep_after));
+    expect_register(ROOT_ADDR, root_model, "ROOT after the sweep");
     check_quiet(-1);
   endtask
 
