@@ -87,12 +87,14 @@ module rtu_tracker
   logic [2:0] write_state;
   logic read_fresh;
 
-  // Read the current t-max of an update's ray
+  // Read the t-max of an update's ray as it stands after this cycle: a
+  // lowering of the cycle before is written only at the end of this one,
+  // so it stands in for the stored value
   always_comb begin
     tmax_current = '0;
     for (int r = 0; r < RAYS; r++) begin
       if (tmax_ray == 5'(r)) begin
-        tmax_current = tmax[r];
+        tmax_current = (lower_q && lower_select_q[r]) ? lower_value_q : tmax[r];
       end
     end
   end
