@@ -437,21 +437,25 @@ FLAT := $(BUILD)/flat
 FLAT_TOP_VIEWS ?= $(BUILD)/signoff/rtu
 FLAT_TILE_VIEWS ?= $(BUILD)/signoff/rtu_tile
 
-# flat_check(corner, top views, tile views, reports, clocks)
+# flat_check(corner, top views, tile views, reports, clocks, check)
+# The check is setup at the slow corner and hold at the fast one unless
+# named.
 define flat_check
 	@mkdir -p $(4)
-	@echo "== flat timing at the $(1) corner"
-	@$(TOP_ENV) FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_CLOCKS=$(5) \
+	@echo "== flat timing at the $(1) corner$(if $(6), for $(6))"
+	@$(TOP_ENV) FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(1) FLAT_CLOCKS=$(5) FLAT_CHECK=$(6) \
 	  FLAT_TOP_VIEWS=$(2) FLAT_TILE_VIEWS=$(3) FLAT_REPORTS=$(4) \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_flat_timing.tcl \
 	  > $(4).log 2>&1 && status=0 || status=$$?; \
 	  grep -v '^Warning' $(4).log; exit $$status
 endef
 
-.PHONY: check-flat check-flat-slow check-flat-fast
-check-flat: check-flat-slow check-flat-fast
+.PHONY: check-flat check-flat-slow check-flat-slow-hold check-flat-fast
+check-flat: check-flat-slow check-flat-slow-hold check-flat-fast
 check-flat-slow:
 	$(call flat_check,slow,$(FLAT_TOP_VIEWS),$(FLAT_TILE_VIEWS),$(FLAT)/slow,propagated)
+check-flat-slow-hold:
+	$(call flat_check,slow,$(FLAT_TOP_VIEWS),$(FLAT_TILE_VIEWS),$(FLAT)/slow_hold,propagated,hold)
 check-flat-fast:
 	$(call flat_check,fast,$(FLAT_TOP_VIEWS),$(FLAT_TILE_VIEWS),$(FLAT)/fast,propagated)
 

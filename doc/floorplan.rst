@@ -785,9 +785,12 @@ The flat check reads the top's netlist and the tile's netlist, links the
 top, and reads the top's parasitics and one copy of the tile's parasitics
 for each tile instance. It then reads the top's functional constraints with
 the clock tree taken as built, so clocks are propagated. The tile's own
-constraints are not read. Run it once for the slow corner and once for the
-fast corner, each in a session of its own, because OpenSTA mixes the clock
-latencies of corners that are loaded together. Note that the port budgets
+constraints are not read. It runs three times, each in a session of its
+own because OpenSTA mixes the clock latencies of corners that are loaded
+together: setup at the slow corner, hold at the slow corner and hold at the
+fast corner. Hold at SS needs a run of its own because the tile's internal
+latency, which its timing view holds inside its hold arcs, is derated only
+when the tile is timed flat (12.3 ps at SS, about 8 ps at FF). Note that the port budgets
 of the top then count from the mean arrival over the tiles' registers too.
 
 Every driven net that has a load must be annotated with parasitics, or
@@ -805,8 +808,8 @@ count, earliest, mean and latest arrival of the top and of each tile, and
 the latest and earliest sinks, and writes every sink to
 ``clock_sinks.tsv``.
 
-For each tile it reports the worst path of the corner (setup at the slow
-corner, hold at the fast one) in these groups:
+For each tile it reports the worst path of the run's check in these
+groups:
 
 .. list-table::
    :header-rows: 1
@@ -829,8 +832,8 @@ corner, hold at the fast one) in these groups:
        next decision (cycle 3)
 
 Scan inputs are left out of the pop groups, since the functional mode holds
-``scan_en`` at 0. The setup WNS at the slow corner and the hold WNS at the
-fast corner must not be negative, and TNS is reported beside them. The
+``scan_en`` at 0. The WNS of each run must not be negative, and TNS is
+reported beside it. The
 worst path of every group, and the worst path of the whole corner, are
 written in full to ``paths.rpt``.
 
@@ -865,9 +868,10 @@ Run the checks after ``signoff run`` of both levels has written
    * - ``make check-final``
      - floorplan check of ``final.odb`` of both levels
    * - ``make -k check-flat``
-     - flat check at the slow corner, then the fast one, into
-       ``build/flat/slow`` and ``build/flat/fast`` (``-k`` runs the fast
-       corner even when the slow one fails)
+     - flat check for setup at the slow corner, hold at the slow corner and
+       hold at the fast corner, into ``build/flat/slow``,
+       ``build/flat/slow_hold`` and ``build/flat/fast`` (``-k`` runs every
+       run even when one fails)
    * - ``make check-ir-split``
      - IR-drop split of both levels
    * - ``make -k flat-placed``

@@ -3,8 +3,17 @@
 # The build's files are named here with a ./ in their path, which no rule
 # of the flow matches, so these targets take the final databases and views
 # that the build holds. They never start a stage of the flow, even while a
-# level is being built again.
+# level is being built again. Under make signoff they name the flow's own
+# targets, so that a sign-off from an empty build folder builds them first.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+built = $(1)
+else
 built = $(abspath $(dir $(1)))/./$(notdir $(1))
+endif
+
+# The final stage writes each level's parasitics beside its database.
+$(TILE)/final.spef: $(TILE)/final.odb ;
+$(TOP)/final.spef: $(TOP)/final.odb ;
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES :=

@@ -20,7 +20,7 @@ proc finish {} {
 }
 
 # Targets
-# Insertion delay and skew are judged at the slow corner only.
+# Insertion delay and skew are judged in the slow corner's setup run only.
 set targets {insertion_ps 595 skew_ps 100 setup_slack_ps 0 hold_slack_ps 0}
 
 source scripts/flat_session.tcl
@@ -207,7 +207,7 @@ proc judge {name value limit sense unit} {
 }
 if {$ideal} {
   lappend rows [list "insertion delay, max" "" "not measured" fail ""] [list skew "" "not measured" fail ""]
-} elseif {$corner eq "slow"} {
+} elseif {$corner eq "slow" && $check eq "setup"} {
   judge "insertion delay, max" $latest [dict get $targets insertion_ps] "at most" ps
   judge "skew" $skew [dict get $targets skew_ps] "at most" ps
   judge "insertion delay, mean" $average "" "" ps

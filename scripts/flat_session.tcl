@@ -17,8 +17,18 @@ if {$corner ni {slow fast}} {
   finish
 }
 set kit [dict get {slow SS fast FF} $corner]
-set side [dict get {slow max fast min} $corner]
+
+# Check of the session: setup at the slow corner and hold at the fast one
+# unless FLAT_CHECK names one, since hold is a target at SS too
 set check [dict get {slow setup fast hold} $corner]
+if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) ne ""} {
+  set check $::env(FLAT_CHECK)
+}
+if {$check ni {setup hold}} {
+  fail "FLAT_CHECK is '$check', not setup or hold"
+  finish
+}
+set side [dict get {setup max hold min} $check]
 set top_views $::env(FLAT_TOP_VIEWS)
 set block_views $::env(FLAT_TILE_VIEWS)
 set reports $::env(FLAT_REPORTS)

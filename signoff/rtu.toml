@@ -120,5 +120,9 @@ reason = "in test mode the reset ports bypass their synchronisers and are timed 
 # arc, so they read as asynchronous sources.
 [[crossing]]
 scheme = "static"
-from = ["g_tile[*].u_tile.req_ray", "g_tile[*].u_tile.stk_wdata"]
+from = [
+  "g_tile[*].u_tile.req_ray[4]",
+  "g_tile[*].u_tile.stk_wdata[60]", "g_tile[*].u_tile.stk_wdata[61]",
+  "g_tile[*].u_tile.stk_wdata[62]", "g_tile[*].u_tile.stk_wdata[63]",
+]
 reason = "outputs that the tile ties low: ray index bit 4 with 16 rays a tile, and stack word bits 63:60"

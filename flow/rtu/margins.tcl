@@ -5,12 +5,14 @@
 # not touch. Flat across the hierarchy the same latency is derated, so the
 # crossbar paths into the tiles read -12.8 ps at SS on the last routed top
 # (make check-flat) where the top with the tile views read +0.3 ps. The
-# repairs see the derate's share (5% of the tile's latency at SS, and of
-# about 160 ps at FF) as extra uncertainty on the tiles' clock pins, set
-# with "tile_margins 1" and taken off again with "tile_margins 0" before
-# anything is reported; sign-off's constraints stay as they are.
+# repairs see the derate's share as extra uncertainty on the tiles' clock
+# pins, set with "tile_margins 1" and taken off again with "tile_margins 0"
+# before anything is reported; sign-off's constraints stay as they are.
+# The share is 5% of the tile's latency: 12.3 ps at SS, about 8 ps at FF.
+# Hold is a target at SS as well as at FF, and the margins apply at every
+# corner, so both are sized on the SS share.
 set tile_setup_margin 13
-set tile_hold_margin 8
+set tile_hold_margin 13
 
 # The constraints' uncertainties, in ps
 set clock_setup_uncertainty 30

@@ -48,6 +48,10 @@ echo "Checking a corner that is neither slow nor fast"
 check corner typical $top $tile
 expect_failure corner $? "FLAT_CORNER is 'typical'"
 
+echo "Checking a check that is neither setup nor hold"
+FLAT_CHECK=transition check check_kind slow $top $tile
+expect_failure check_kind $? "FLAT_CHECK is 'transition'"
+
 echo "Checking views without the tile's parasitics"
 views no_spef $tile/layout/final.v ""
 check no_spef slow $top $out/no_spef
