@@ -183,8 +183,9 @@ Every ray in flight holds a slot of 8 bits: bits 7:5 name the tile and bits
 4:0 the ray within the tile. A tile holds 16 rays (``RAYS_PER_TILE``), so
 bit 4 of a slot is always 0. The RTU picks the slot when it accepts the ray,
 by the allocator's rule in :doc:`spec` (Data flow). A slot is held from the
-acceptance until the ray's done record has been transferred, and it is not
-given to a new ray before that.
+acceptance until the ray's done record has been transferred. A ray accepted
+six or more ``clk`` cycles after that done transfer can be given the slot,
+and the allocator counts the slot as held until then.
 
 Ray stream
 ----------
@@ -202,7 +203,8 @@ Ray stream
      - Inverse direction x, y, z (FP32); an infinity or NaN marks a ray
        parallel to that axis
    * - 255:224
-     - t-max (FP32); a negative value is taken as +0
+     - t-max (FP32). A value with the sign bit set is taken as +0
+       (:doc:`spec`, Box test arithmetic).
 
 A ray is accepted only while ``CTRL.ENABLE`` and ``ROOT_LOADED`` are set
 and a slot is free, within the delays given under Root copies and intake.
@@ -223,7 +225,8 @@ after a core reset. The RTU returns one credit in each cycle in which
 ``node_rsp_credit`` is high, and the L1 sends a beat only while its count is
 above zero and takes one credit for each beat. After a core reset ends, the
 RTU returns 8 credits in its first 8 cycles. A fill returns its four
-credits once its line has been written into the node buffer.
+credits once its line has been written into the node buffer, within 32
+``clk`` cycles of its fourth beat.
 
 The RTU has two fill-buffer entries and issues a fetch only after reserving
 one for it, so at most two fetches are outstanding and at most 8 beats are
@@ -283,13 +286,14 @@ t-max updates
 -------------
 
 ``tmax_data`` carries a slot (bits 7:0) and an FP32 distance (bits 39:8).
-The RTU lowers the ray's t-max to the update, rounded up to FP24, if that is
-smaller, and ignores an update that is not smaller. A negative update,
--0 included, is taken as +0. Once updates have reached its tile, a ray's
-t-max is the smallest of its start value and those updates. Updates apply
-to box tests that start after they reach the ray's tile, at most eight
-cycles after the cycle on the port. A box test already started keeps the
-t-max that it read.
+The RTU converts the update to FP24 as it converts the t-max of a ray, so
+an update with the sign bit set is taken as +0. It lowers the ray's t-max
+to the converted value if that is smaller, and ignores an update that is
+not smaller. Once updates have reached its tile, a ray's t-max is the
+smallest of its start value and those updates. Updates apply to box tests
+that start after they reach the ray's tile, at most eight cycles after the
+cycle on the port. A box test already started keeps the t-max that it
+read.
 
 The triangle unit sends no update for a slot after the ray-done record of
 that slot has been transferred, until a new ray has been given the slot and
@@ -425,7 +429,8 @@ not take last. After an AXI reset the read goes first.
 
 The Reset column names the reset that sets the value. The five counters
 count on ``clk``, wrap at 2^32, and include an event at most five ``clk``
-cycles after it.
+cycles after it. ``BUSY`` and ``RAYS_IN_FLIGHT`` follow an acceptance or a
+done transfer within 6 ``clk`` cycles.
 
 Root copies and intake
 ----------------------
@@ -435,17 +440,21 @@ Each tile keeps a copy of the root node. The copies are loaded when
 fetch is outstanding. The RTU then fetches the node at ``ROOT`` with tag 0,
 writes it into every tile's copy, clears every valid bit of the node
 buffer, and sets ``ROOT_LOADED``. Only then are rays accepted.
+``ROOT_LOADED`` rises within 16 ``clk`` cycles of the root's fourth beat.
 
 ``ROOT_LOADED`` clears when ``ROOT`` is written, when ``CTRL`` is written
-with ``ENABLE`` 0, on an AXI reset and on a core reset. While it is clear no
-ray is accepted, and rays in flight finish with the root that they started
-with. Intake closes at most 8 ``clk`` cycles after the write data of such a
-write is taken, and a ray accepted in those cycles still starts on the old
-root.
+with ``ENABLE`` 0, on an AXI reset and on a core reset. A ``STATUS`` read
+taken after the response of a write that clears the flag reads it as 0
+until a new load sets it again. While it is clear no ray is accepted, and
+rays in flight finish with the root that they started with. Intake closes
+at most 8 ``clk`` cycles after the write data of such a write is taken, and
+a ray accepted in those cycles still starts on the old root.
 
 To load a new hierarchy, clear ``ENABLE``, wait until ``STATUS.BUSY`` reads
 0, write the new nodes, write ``ROOT`` if the root moved, and set
-``ENABLE``. Every node is then fetched afresh from the L1.
+``ENABLE``. A ``STATUS`` read taken after the response of the ``ENABLE``
+write counts every ray accepted, so ``BUSY`` reads 0 only once no ray is
+left to read the old nodes. Every node is then fetched afresh from the L1.
 
 Resets
 ------
@@ -523,7 +532,8 @@ Where requests meet
      - The update goes to the ending ray or is dropped with it. It never
        reaches the slot's next ray.
    * - Done transfer of a slot and a new ray for that slot
-     - The slot is given to a new ray only after the done transfer.
+     - The slot is given to a new ray only after the done transfer, with
+       the delay given under Slots.
    * - Leaf and done back-pressure
      - Records leave in the order taken from the tiles. A held port stops
        the other once the held record is at the head of the queue. A
@@ -535,9 +545,13 @@ Where requests meet
    * - ``ROOT`` written, or ``ENABLE`` written 0, while rays are offered
      - Rays accepted up to 8 ``clk`` cycles after the write data is taken
        start on the old root. Later rays wait for the reload.
-   * - ``ROOT`` written while the root copies load
+   * - ``ROOT`` written, or ``ENABLE`` written 0, while the root copies
+       load
      - The load under way ends without setting ``ROOT_LOADED``, and a new
-       load of the new ``ROOT`` follows.
+       load follows (after ``ENABLE`` written 0, once ``ENABLE`` is set
+       again). A load whose fetch is offered (``node_req_valid`` rising) up
+       to 3 ``clk`` cycles after the write data is taken counts as under
+       way. A later load uses the new ``ROOT``.
    * - ``ROOT`` written with rays in flight
      - Rays in flight finish on the old root. The copies reload when no ray
        is in flight.

@@ -117,17 +117,18 @@ Box test arithmetic
 -------------------
 
 FP24 is defined in :doc:`interface`. An exponent field of 0 is zero, and
-every zero that the RTU produces is +0. An exponent field of 255 is never
-produced: a result too large for FP24 becomes the largest finite value of
-its sign (exponent 254, fraction all ones), and a result too small for a
-normal number becomes +0. Each operation below is exact and then rounded
-once, in the mode given: toward zero (RZ), toward minus infinity (RD) or
-toward plus infinity (RU).
+every zero that the RTU produces is +0. Each operation below is exact and
+then rounded once, in the mode given: toward zero (RZ), toward minus
+infinity (RD) or toward plus infinity (RU). A result too large for FP24
+becomes the largest finite value of its sign (exponent 254, fraction all
+ones), so an exponent field of 255 is never produced. A result whose
+rounded value, with an unbounded exponent, is below the smallest normal
+(2^-126) in magnitude becomes +0.
 
 Conversion from FP32 takes the upper 15 bits of the fraction and rounds in
 the mode given. A zero or subnormal FP32 value becomes +0. An infinity or NaN
-becomes the largest finite FP24 of its sign, except for the inverse
-direction below.
+becomes the largest finite FP24 of its sign, except where the table below
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,8 @@ direction below.
        parallel flag *p*\ :sub:`a`.
    * - t-max
      - intake and updates
-     - FP32 to FP24, RU; a negative value becomes +0
+     - FP32 to FP24, RU. Any value with the sign bit set becomes +0,
+       including -0, -infinity and a NaN with the sign bit set.
    * - Node origin *n*\ :sub:`a`
      - tile
      - FP32 to FP24, RZ
