@@ -223,6 +223,14 @@ directions are the FP32 reciprocals of directions aimed at the scene.
      - 0.210
      - 0
      - 0, 0
+   * - ``tmax_pair``
+     - 2
+     - 2
+     - 4
+     - 4
+     - 1.000
+     - 0
+     - 0, 0
    * - ``misses``
      - 190
      - 1,365
@@ -299,6 +307,14 @@ directions are the FP32 reciprocals of directions aimed at the scene.
   run with the update applied part way through gives a subsequence of
   ``expect.hex`` that holds every leaf of ``bound.hex``.
 
+``tmax_pair``
+  One ray on two lines, along +x with t-max +infinity, and the updates 1.0
+  and 2.0 in ``tmax.hex``. The root sends a near leaf (entry 0.25) and
+  descends into a node whose nearest leaf enters at 1.5 and whose other
+  leaf enters at 2.5, so the ray sends one more leaf request with t-max 2.0
+  than with 1.0. ``bound.hex`` holds the ray with each update applied from
+  the start, which equals the update applied from the inner node's test on.
+
 ``misses``
   A scene of 2,200 triangles with 1,365 nodes, more than twice the node
   buffer. The first six child groups sit on the same line offset in
@@ -353,7 +369,11 @@ counts. You choose a run with ``+test=NAME`` and, for the random runs,
      - Updates that race the traversal (leaves checked against the bounds
        of the specification), then every slot filled with done records
        held, and an update of +0 in the cycle of a done transfer, which must
-       not reach the slot's next ray
+       not reach the slot's next ray. Last, on ``tmax_pair``, the updates
+       1.0 and 2.0 for one ray while the fetch of its inner node is held
+       for 20 cycles, in both orders, in consecutive cycles and two cycles
+       apart. The ray's leaf requests must equal its bound with 1.0, and the
+       run fails if the fetch was not held across both updates
    * - ``misses``
      - ``misses``
      - The first 80 rays with an L1 of short, random latency and interleaved

@@ -50,11 +50,16 @@ module rtu_tb;
   localparam int OFFSET_FIRST = -3;
   localparam int OFFSET_LAST = CLOSE_MARGIN;
 
+  // t-max pairs: an update reaches its tile at most TMAX_REACH cycles after the port, and the
+  // held fill's first beat follows the first update of a pair by PAIR_HOLD cycles
+  localparam int TMAX_REACH = 8;
+  localparam int PAIR_HOLD = 20;
 
   // Ray checks
   localparam int CHECK_FIRST = 0;
   localparam int CHECK_SECOND = 1;
   localparam int CHECK_BETWEEN = 2;
+  localparam int CHECK_BOUND = 3;
 
   // Expected-word sets
   localparam int SET_FIRST = 0;
@@ -274,6 +279,18 @@ module rtu_tb;
   bit race_next_known = 1'b0;
   logic [31:0] race_next_id = '0;
   bit race_checked = 1'b0;
+
+  // Two t-max updates for one ray against a held fill
+  bit pair_on = 1'b0;
+  int pair_line = 0;
+  int pair_slot = -1;
+  int pair_entry = -1;
+  logic [31:0] pair_first = '0;
+  logic [31:0] pair_second = '0;
+  logic [31:0] pair_address = '0;
+  longint pair_fetch_edge = -1;
+  longint pair_beat_edge = -1;
+  longint pair_sent [$];
 
   // ROOT written beside a ray accept
   bit track_image = 1'b0;
@@ -703,6 +720,17 @@ module rtu_tb;
     fetch_order[free] = fetch_sequence++;
     fetch_root[free] = node_req_addr == root_model && flight_ray.num() == 0;
     count_fetches++;
+
+    // Hold the fill that the ray of a t-max pair waits for, until its phase releases it
+    if (pair_on && !fetch_root[free]) begin
+      if (pair_entry >= 0)
+        fail($sformatf("t-max pair: fetch of 0x%08h (tag %0d) while the fill of 0x%08h is held", node_req_addr, node_req_tag,
+                       pair_address));
+      pair_entry = free;
+      pair_address = node_req_addr;
+      pair_fetch_edge = edge_index;
+      fetch_ready_edge[free] = edge_limit + 1;
+    end
     last_progress = edge_index;
     if (open + 1 > most_outstanding) most_outstanding = open + 1;
   endtask
@@ -749,6 +777,7 @@ module rtu_tb;
       for (int entry = 0; entry < 4; entry++)
         if (fetch_valid[entry] && fetch_order[entry] == last_beat_fetch && entry != chosen) interleaved_beats++;
       last_beat_fetch = fetch_order[chosen];
+      if (pair_on && chosen == pair_entry && fetch_beat[chosen] == 0) pair_beat_edge = edge_index;
       fetch_beat[chosen]++;
       if (fetch_beat[chosen] == 4) begin
         fetch_valid[chosen] = 1'b0;
@@ -861,6 +890,7 @@ module rtu_tb;
     else case (flight_check[id])
       CHECK_FIRST: check_exact(ray, slot, id, SET_FIRST, "expect.hex");
       CHECK_SECOND: check_exact(ray, slot, id, SET_SECOND, "expect2.hex");
+      CHECK_BOUND: check_exact(ray, slot, id, SET_BOUND, "bound.hex");
       default: check_between(ray, slot, id);
     endcase
     if (collect_overflow) count_overflow(ray, slot);
@@ -889,6 +919,29 @@ module rtu_tb;
     end
   endtask
 
+  function automatic string pair_updates();
+    string text = $sformatf("updates 0x%08h and 0x%08h", pair_first, pair_second);
+    if (pair_sent.size() == 2) text = {text, $sformatf(" at edges %0d and %0d", pair_sent[0], pair_sent[1])};
+    return text;
+  endfunction
+
+  // Check each leaf request of a t-max pair's ray as it arrives, so that one allowed only by the
+  // larger update is named as such
+  task automatic check_pair_leaf(input int slot);
+    int position = got_word[slot].size() - 1;
+    logic [63:0] word = got_word[slot][position];
+    logic [63:0] want = words_bound[index_bound[pair_line] + position];
+    logic [63:0] larger = words_bound[index_bound[pair_line + 1] + position];
+    if (pair_slot < 0) pair_slot = slot;
+    if (slot != pair_slot) fail($sformatf("t-max pair: leaf request on slot %0d, but the pair's ray holds slot %0d", slot, pair_slot));
+    if (word == want) return;
+    if (word == larger)
+      fail($sformatf("t-max pair: leaf request %0d of slot %0d at edge %0d is 0x%016h, which only t-max 0x%08h allows; after %s the ray must keep 0x%08h",
+                     position, slot, edge_index, word, tmax_update[pair_line + 1], pair_updates(), tmax_update[pair_line]));
+    fail($sformatf("t-max pair: leaf request %0d of slot %0d at edge %0d is 0x%016h, bound.hex has 0x%016h (%s)", position, slot,
+                   edge_index, word, want, pair_updates()));
+  endtask
+
   task automatic take_leaf();
     int slot = int'(leaf_data[7:0]);
     int ray;
@@ -901,6 +954,7 @@ module rtu_tb;
     got_edge[slot].push_back(edge_index);
     count_leaves++;
     last_progress = edge_index;
+    if (pair_on) check_pair_leaf(slot);
     if (!slot_live[slot]) begin
       slot_live[slot] = 1'b1;
       if (map_rays) begin
@@ -970,6 +1024,7 @@ module rtu_tb;
         end
       end
     end else if (update_edge.size() != 0 && update_edge[0] <= edge_index) begin
+      if (pair_on && update_slot[0] == pair_slot) pair_sent.push_back(edge_index);
       tmax_valid <= 1'b1;
       tmax_data <= {update_value[0], 8'(update_slot[0])};
       update_edge.delete(0);
@@ -1606,6 +1661,106 @@ module rtu_tb;
     set_stimulus("mild");
     wait_idle(edge_limit, "slot race");
     if (!race_checked) fail("the ray that took the freed slot never finished");
+    check_quiet(-1);
+    run_tmax_pairs();
+  endtask
+
+  // Lines of a pair case hold one ray twice, the smaller update on the first line and the larger
+  // on the second. The larger update must add a leaf request, or the case tests nothing.
+  task automatic check_pairs();
+    if (!file_exists({cases_dir, "/", case_name, "/tmax.hex"}) || ray_count % 2 != 0)
+      fail($sformatf("case %s: %0d rays, or no tmax.hex; a pair case needs pairs of lines with updates", case_name, ray_count));
+    for (int line = 0; line < ray_count; line += 2) begin
+      if (rays[line][255:32] != rays[line + 1][255:32])
+        fail($sformatf("case %s: lines %0d and %0d hold different rays", case_name, line, line + 1));
+      if (tmax_update[line][31] || tmax_update[line + 1][31] || tmax_update[line] >= tmax_update[line + 1])
+        fail($sformatf("case %s: updates 0x%08h and 0x%08h of lines %0d and %0d are not positive and rising", case_name,
+                       tmax_update[line], tmax_update[line + 1], line, line + 1));
+      if (request_count(SET_BOUND, line + 1) <= request_count(SET_BOUND, line))
+        fail($sformatf("case %s: the larger update of lines %0d and %0d adds no leaf request", case_name, line, line + 1));
+    end
+  endtask
+
+  // Send one ray of a pair, hold the fill that it waits for, and send both updates while it waits.
+  // The fill is released PAIR_HOLD cycles after the first update, well after both have reached
+  // the tile, so the node's test reads the t-max that the two updates leave.
+  task automatic meet_pair(input int line, input int gap, input bit larger_first);
+    longint start = edge_now();
+    longint first_edge;
+    pair_line = line;
+    pair_first = larger_first ? tmax_update[line + 1] : tmax_update[line];
+    pair_second = larger_first ? tmax_update[line] : tmax_update[line + 1];
+    pair_slot = -1;
+    pair_entry = -1;
+    pair_fetch_edge = -1;
+    pair_beat_edge = -1;
+    pair_sent.delete();
+    pair_on = 1'b1;
+    send_queue.push_back(line);
+
+    // Wait for the first leaf request and the held fetch
+    while (pair_slot < 0 || pair_entry < 0) begin
+      @(posedge clk);
+      if (edge_now() - start > 500)
+        fail($sformatf("t-max pair: ray %0d sent no leaf request or no fetch in 500 cycles; %s", line, state_text()));
+    end
+    if (fetch_tag[pair_entry] != 8'(pair_slot))
+      fail($sformatf("t-max pair: the held fetch of 0x%08h has tag %0d, the ray holds slot %0d", pair_address,
+                     fetch_tag[pair_entry], pair_slot));
+
+    // Queue both updates and release the fill
+    first_edge = edge_now() + 1;
+    update_edge.push_back(first_edge);
+    update_slot.push_back(pair_slot);
+    update_value.push_back(pair_first);
+    update_edge.push_back(first_edge + gap);
+    update_slot.push_back(pair_slot);
+    update_value.push_back(pair_second);
+    fetch_ready_edge[pair_entry] = first_edge + PAIR_HOLD;
+    wait_idle(2000, "t-max pair");
+    pair_on = 1'b0;
+
+    // Confirm that both updates met the ray while it waited on the held fill
+    if (pair_sent.size() != 2 || pair_sent[1] - pair_sent[0] != gap)
+      fail($sformatf("t-max pair: %0d updates sent to slot %0d, expected 2 that are %0d cycles apart", pair_sent.size(), pair_slot,
+                     gap));
+    if (pair_fetch_edge >= pair_sent[0])
+      fail($sformatf("t-max pair: fetch of 0x%08h taken at edge %0d, not before the first update", pair_address, pair_fetch_edge));
+    if (pair_beat_edge - pair_sent[1] <= TMAX_REACH)
+      fail($sformatf("t-max pair: first beat of 0x%08h at edge %0d, within %0d cycles of the update at edge %0d", pair_address,
+                     pair_beat_edge, TMAX_REACH, pair_sent[1]));
+    note($sformatf("ray %0d on slot %0d: %s, fill of 0x%08h held from edge %0d to %0d; leaf requests as bound.hex", line,
+                   pair_slot, pair_updates(), pair_address, pair_fetch_edge, pair_beat_edge));
+  endtask
+
+  // Meet each pair in both orders, in consecutive cycles and two cycles apart
+  task automatic run_tmax_pairs();
+    logic [31:0] root;
+    int meetings = 0;
+    case_name = "tmax_pair";
+    load_case();
+    check_pairs();
+    start_run("quiet");
+    enable_intake(info[0]);
+    root = info[0] & 32'hFFFF_FFC0;
+    check_mode = CHECK_BOUND;
+    note("two t-max updates for one ray while the fill it waits for is held");
+    for (int line = 0; line < ray_count; line += 2)
+      for (int gap = 1; gap <= 2; gap++)
+        for (int order = 0; order < 2; order++) begin
+          // Reload the root copies, which clears the node buffer, so that the ray misses again
+          if (meetings > 0) begin
+            @(posedge axi_clk);
+            axi_write(ROOT_ADDR, root);
+          end
+          while (!root_ready) begin
+            @(posedge clk);
+            if (edge_now() > edge_limit) fail("the root copies were not reloaded for a t-max pair");
+          end
+          meet_pair(line, gap, order == 1);
+          meetings++;
+        end
+    check_mode = CHECK_FIRST;
     check_quiet(-1);
   endtask
 
