@@ -241,11 +241,98 @@ time again after its synthesis had already run. The goal stays open in the
 pending list with the bench's figure of the rebuilt RTL and the matcher's
 last stage, which moves one tile a frame, as its limit.
 
+Resident workloads
+------------------
+
+The bench's own workload is one tree. The same measurement was made on
+resident workloads built to make every ray visit nearly every node: 4-ary
+trees of 24 to 340 nodes whose child boxes cover 90 to 100% of their
+parent, child groups alternating between banks 0 to 3 and 4 to 7 so that
+every bank holds the same number of nodes to within one, each node on a
+line of its own, and 1,000 rays aimed through the middle of the root box
+(half starting inside it). ``tests/throughput/resident.sh`` writes the
+cases with the reference model and runs each on the bench's ``test=workload``
+run with the frame monitor bound in; the README of ``tests/throughput``
+describes the shapes and columns. Sources of commit ``35cba55`` (tracker
+mend included), at 16, 24 and 32 rays a tile::
+
+   tests/throughput/resident.sh BUILD                       (7 min 30 s)
+   tests/throughput/resident.sh -s "16 24 32" -c all BUILD  (17 min 7 s)
+
+Node tests a cycle over the bench's steady window (4 seeds of 96 nodes, 2
+of 340 nodes, and for "all balanced" also 2 seeds each of 24, 48 and 192
+nodes and of leaf shares 1/32, 1/16 and 3/16):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Workload
+     - 16 rays a tile
+     - 24 rays a tile
+     - 32 rays a tile
+   * - Project ``workload`` (340 nodes)
+     - 1.9210
+     - 1.9819
+     - 1.9945
+   * - 96 nodes, 12 a bank
+     - 1.8776 to 1.8916
+     - 1.9479 to 1.9628
+     - 1.9676 to 1.9837
+   * - 340 nodes, 42 or 43 a bank
+     - 1.8868, 1.8889
+     - 1.9369, 1.9375
+     - 1.9458, 1.9505
+   * - All balanced workloads
+     - 1.8619 to 1.9364
+     - 1.9369 to 1.9917
+     - 1.9458 to 1.9948
+   * - Any 10,000 cycles of a balanced window
+     - 1.803 to 1.908
+     - 1.877 to 1.978
+     - 1.894 to 1.995
+   * - 10,000 cycles after every slot first fills
+     - 1.728 to 1.901
+     - 1.811 to 1.984
+     - 1.834 to 1.992
+   * - 62.5%, 75% and 100% of the groups on banks 0 to 3
+     - 1.595 to 1.602, 1.339 to 1.340, 1.004 to 1.005
+     - 1.614 to 1.615, 1.341 to 1.343, 1.004 to 1.007
+     - 1.618 to 1.622, 1.342 to 1.346, 1.008 to 1.009
+
+Every run passed the bench's leaf, counter and no-fetch checks. In every
+balanced run every lost tile frame falls in the two matcher classes, except
+3 to 25 frames held back for queue room at 24 and 32 rays a tile with 3/16
+of the bottom slots as leaves. A maximum matching of the same requests
+gives 1.978 to 1.984 on the 96-node trees at 16 rays a tile (4,870 lost
+frames of 79,592 for seed 1, of which a maximum matching recovers 3,993).
+
+The figure depends on these, in order of weight:
+
+- The spread of node tests over the banks. A bank serves one node every 4
+  cycles, so the rate is at most 0.25 divided by the busiest bank's share
+  of node tests (1.617, 1.347 and 1.010 for the three uneven spreads,
+  against 1.595 to 1.622, 1.339 to 1.346 and 1.004 to 1.009 measured).
+- Rays a tile: the 96-node trees give about 1.88 at 16, 1.95 at 24 and
+  1.98 at 32, as a tile asks for more distinct banks at the sample (4.4 at
+  16, 6.2 at 32).
+- Rays that start together: in the 10,000 cycles after every slot first
+  fills, the rays run in step and ask for fewer distinct banks (3.9 to 4.2
+  at 16), and the rate reads 0.06 to 0.13 lower than over the window.
+- Node count a bank matters little at 16 rays a tile (1.873 to 1.892 from
+  6 to 43 nodes a bank); trees of 3 nodes a bank read higher (1.907,
+  1.936) because their short rays spend 3.8% of their frames on root
+  tests, which need no bank. The share of leaf requests (0.08 to 0.43 a
+  node test) has no visible effect.
+
 Not checked
 -----------
 
-- One case and one seed (``test=workload``, seed 1, 16 rays a tile). The
-  spread of the classes over seeds and the other benches was not measured.
+- The classes of the first table are of one case and one seed
+  (``test=workload``, seed 1, 16 rays a tile). The resident workloads are
+  one family of tree shapes with random seeds and one bench seed; a
+  resident workload of another shape, with rays of other directions, can
+  read below their range.
 - The gains are counted on fixed requests. Neither change was written,
   simulated, synthesised or timed.
 - The monitor's build takes the behavioural clock gate of ``tests/unit``

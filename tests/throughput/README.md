@@ -71,3 +71,79 @@ After the table the script prints what a different matcher could have paired on 
 | augment steps that served no row | steps of the draft (phases 0 and 2) that chose a waiting row without a route while a later waiting row had one |
 
 These counts hold the requests fixed. A tile served earlier changes the requests of later frames, which the counts do not model, so read them as bounds for one frame at a time.
+
+## Resident workloads
+
+These cases measure the node-test rate when every node that the rays visit stays in the node buffer, on trees built so that each ray visits almost every node. The rate then depends only on the tiles, the matcher and the banks. `resident_cases.py` writes the cases with the reference model, and `resident.sh` runs them on the top-level testbench's `test=workload` run with the frame monitor bound in.
+
+### Shape of a case
+
+The tree is 4-ary and is built breadth first. The root's four children and every full level below them come first. When the node count does not fill the last level, that level's groups hang under parents drawn at random from the level above. The 96-node shape therefore holds the three full levels below the root (84 nodes) and three groups of four under three third-level nodes. The 340-node shape holds four full levels.
+
+| Property | Value |
+| --- | --- |
+| Root box | centred on the origin, 40 to 80 units on each axis, drawn from the seed |
+| Child group | the four children of an internal node, 256 bytes from a 256-byte boundary |
+| Group placement | alternately on banks 0 to 3 and banks 4 to 7 (`--low-share 0.5`), each group on the next free line of its half, from byte address 0x10000 |
+| Root | line 63 of bank 0, which no group takes (rays test the root from the root copy) |
+| Child box | 90% to 100% of the parent's box on every axis (`--cover 0.9 1`), one child flush with each face of the parent |
+| Bottom nodes | four children each, of which a share (`--leaf-share`, 1/8 by default) of all bottom child slots are leaves and the rest empty children with planes |
+| Leaf records | from 0x18000, outside the node lines, since the RTU never reads them |
+| Rays | 1,000, aimed at the middle fifth of the root box, half of them starting inside it, t-max +infinity |
+
+A node at byte address *A* lives in bank *A*[8:6], line *A*[14:9], so with this placement every node has a line of its own and every bank holds the same number of nodes to within one. Every ray of these shapes visits every node (97 node tests a ray for 96 nodes), and no ray overflows its stack ring (at most 4 entries). The generator checks the unique lines, the ring and the leaf port's limit of 0.5 leaf requests a node test, and it writes the case's facts to `resident.txt` in the case folder. The first line of every file that it writes gives the command that wrote it.
+
+### Running
+
+Run the script from anywhere in the checkout and name a build folder of your own:
+
+    tests/throughput/resident.sh [-r REVISION] [-s "16 32"] [-j JOBS] [-c main|study|all] BUILD
+
+| Option | Default | Meaning |
+| --- | --- | --- |
+| `-r` | `HEAD` | revision whose `rtl/`, `tb/`, `designs/` and `tests/cases/` are exported with `git archive` |
+| `-s` | `16 32` | values of `RAYS_PER_TILE`; each gets its own copy of the sources with `rtl/rtu_pkg.sv` changed and its own bench |
+| `-j` | 4 | bench runs at a time |
+| `-c` | `main` | `main`: four seeds of the 96-node shape and two of the 340-node shape; `study`: two seeds each of a bank imbalance (`--low-share` 0.625, 0.75, 1), of 24, 48 and 192 nodes, and of leaf shares 1/32, 1/16 and 3/16; `all`: both |
+
+The script writes the cases from the checkout's model, builds the bench as `run.sh` does (Verilator on 3 threads, the sign-off defines), and runs `+test=workload +case=NAME +cases=BUILD/cases` with the sign-off plusargs on every case and on the project's own `workload` case. It then runs `frame_table.py` on every run and prints one table. Each build takes about 80 s. A run of the 96-node shape takes 12 s to 25 s and one of the 340-node shape 40 s to 80 s, so the `main` set at two sizes takes about 7 min and `all` at three sizes about 18 min.
+
+You can write a single case by hand, for example:
+
+    tests/throughput/resident_cases.py --out BUILD/cases --nodes 340 --seed 3
+
+| Path under BUILD | Contents |
+| --- | --- |
+| `cases/NAME/` | the case files and `resident.txt` |
+| `src/`, `raysN/src/` | the exported sources, and the copy for `RAYS_PER_TILE` = N |
+| `raysN/obj/bench` | the bench with the frame monitor and the slot monitor bound in |
+| `raysN/NAME/` | `run.log`, `frames.trace.gz`, `slots.trace.gz`, `frames.txt` (the frame table), `table.rst`, `seconds` |
+| `results.txt` | one row a run |
+
+The script ends with `PASS` when every bench run passed and every frame table added up.
+
+### Windows and columns
+
+The figure is the bench's own: node tests counted by `NODES` between its two reads, from the done record of the first eighth of the measured pass's rays to the offer of the pass's last ray (or the done record of seven eighths, if that comes first). With 1,000 rays a case, that window lasts about 40,000 cycles for 96 nodes and 140,000 cycles for 340 nodes at 16 rays a tile.
+
+`slot_monitor.sv` logs the slots that the intake holds and the rays that are still traversing whenever either changes. `resident_table.py` reads both traces:
+
+| Column | Meaning |
+| --- | --- |
+| node tests a cycle | the bench's `FIGURE nodes_per_cycle` |
+| window cycles | the bench's steady window |
+| slots held | share of the window's cycles in which every slot is held |
+| rays traversing | mean number of rays neither free nor done in the window |
+| banks a tile asks | mean number of banks in a requesting tile's phase 2 mask |
+| 10,000-cycle stretches | lowest and highest rate of the whole 10,000-cycle stretches of the window, and their count |
+| after the fill | rate over the 10,000 cycles that follow the first cycle of the measured pass in which every slot is held, with the share of those cycles in which every slot stays held and the banks a tile asks |
+| maximum matching | node tests a cycle if a maximum matching of the sampled requests had paired the tiles (the frame table's bound over the bench's window cycles) |
+| lost in the matcher, lost elsewhere | the frame table's classes of the tile frames without a node test |
+
+Note that the rays of a measured pass start within a few hundred cycles of each other and then ask for the same banks in step for a while, so the stretch after the fill reads lower than the bench's window. The maximum-matching bound is divided by the window's cycles while the frames can cover up to three cycles more, so on a short window it can read slightly above 2.0 (2.0004 on 7,802 cycles).
+
+### Limits
+
+- The bench's watchdog fails a run in which no ray is accepted and no leaf, done record or fetch moves for 5,000 cycles. At 16 rays a tile a case of 96 nodes without leaves trips it at the start of the measured pass, because every ray is still traversing. Keep at least 1/32 of the bottom slots as leaves.
+- The bench measures at most 1,000 rays of a case, so the generator writes no more.
+- Banks 0 to 3 hold at most 63 groups, because the root takes line 63 of bank 0, and banks 4 to 7 hold 64. A case with every group on banks 0 to 3 therefore holds at most 252 nodes.
