@@ -462,9 +462,9 @@ with its figure.
   path that the current build's constraints do not cut in a flat session
   and that the rebuild's constraints cut through the tile pins (run
   ``top_eco``).
-* The workload runs at 1.9168 nodes a cycle against the specification's
-  2.0 (bench ``test=workload``, run ``top_eco``). With the register stage
-  the same run on the RTL reads 1.921 (commit ``8cf5c70``).
+* Throughput misses the specification's 2.0 nodes a cycle. The figures
+  and what they depend on are given in Specification, Size and
+  throughput.
 
 The phase offset between the ``clk`` and ``axi_clk`` pins that the
 crossing paths tolerate has not been measured.

@@ -560,24 +560,38 @@ alone. The records in ``runs/`` give the counts of each synthesis.
    * - ``RAYS_PER_TILE``
      - Tile cells (Yosys and ABC, boundaries kept)
      - Workload, nodes per cycle
+     - Balanced resident workloads, nodes per cycle
    * - 32
      - 47,581
-     - 1.961
+     - 1.9945
+     - 1.946 to 1.995
    * - 24
      - 43,601
-     - not run
+     - 1.9819
+     - 1.937 to 1.992
    * - 16
      - 39,584
-     - 1.865
+     - 1.9210
+     - 1.862 to 1.936
 
 The top synthesises to 24,592 cells in the flow against its estimate of
 17,000, and placement adds about 5,800 repeaters and buffers. The crossbar
 is the largest unit (7,773 cells in a synthesis of the top alone), followed
 by the fill feeder (2,921) and the node-buffer control (2,699).
 
-The workload case visits 0.135 leaf requests per node test, well below the
-0.5 that the leaf port allows at 2 nodes a cycle. The throughput target of 2
-nodes a cycle equals the capacity of the eight banks and the eight tiles, so
-every frame of every tile must carry a node test. With 16 rays a tile runs
-out of rays waiting on distinct banks more often than with 32, which costs
-about 5% of the workload's figure.
+The node-per-cycle figures are the bench's steady window on the RTL of
+commit ``35cba55``, on the project's workload case and on the balanced
+resident workloads of ``tests/throughput`` (run ``throughput``). The
+workload case visits 0.135 leaf requests per node test, well below the 0.5
+that the leaf port allows at 2 nodes a cycle.
+
+The throughput target of 2 nodes a cycle equals the capacity of the eight
+banks and the eight tiles, so every frame of every tile must carry a node
+test. The RTU misses it. On resident workloads whose node tests are spread
+evenly over the eight banks it sustains 1.86 to 1.94 node tests a cycle at
+16 rays a tile over the bench's window, and 1.73 to 1.90 in the 10,000
+cycles after many rays start together. Every frame short of 2.0 is lost in
+the matcher, which pairs fewer tiles with banks than a maximum matching of
+the same requests would (1.98 on the same workloads). With an uneven
+spread the rate is at most 0.25 divided by the busiest bank's share of
+node tests, and it rises with the rays a tile, to 1.95 to 1.995 at 32.
