@@ -76,3 +76,75 @@ clock arrival is 251.7 ps at SS (245.1 ps before), and the largest port
 register deviation 8.7 ps. Static drop is 0.122% on VDD and 0.128% on VSS.
 
 .. image:: images/rtu_tile_tmax.png
+
+Top
+---
+
+The top's synthesis ran beside the tile (28,592 cells, as in the earlier
+build, since the top's RTL is unchanged), and its layout stages started on
+the routed tile's views. The flow's own figures at each stage (setup at
+SS, hold at FF, from each stage's ``.summary``), against the build of
+``runs/top_read_registers.rst`` on the tile before the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Earlier build: WNS / hold (ps)
+   * - global placement
+     - 38,726
+     - -43.6 / -695.0
+     - -27.4
+     - -47.2 / -37.1
+   * - detailed placement
+     - 38,731
+     - -4.3 / -5.8
+     - -27.4
+     - +0.8 / -37.1
+   * - clock tree
+     - 43,814
+     - -1.2 / -1.2
+     - +7.7
+     - -2.1 / +14.7
+   * - global route (61 min)
+     - 43,814
+     - -60.8 / -3,191.9
+     - -68.7
+     - -77.4 / -60.8
+   * - route repair
+     - 45,640
+     - -93.3 / -712.8
+     - -1.5
+     - -63.2 / +10.2
+   * - tile clock delay
+     - 45,644
+     - -19.4 / -68.8
+     - -1.4
+     - -34.1 / +10.2
+   * - second repair
+     - 45,710
+     - +0.1 / 0
+     - +13.8
+     - -26.4 / +15.0
+STAGES_LATER
+
+The global route needed 30 extra iterations and ends with no overflow
+(M6 at 22.9% of its resource). Route guides against free tracks
+(``scripts/guide_use.py``) on its database::
+
+   M4: 63526 guides; gcells at 90% or more 3284, at 100% or more 1789 of 595433
+   M6: 32556 guides; gcells at 90% or more 7576, at 100% or more 6453 of 595433
+
+The full M6 gcells lie again over the middle node banks (x 296 to 342 um,
+y 102 to 205 um). The first route repair inserted 950 buffers on 760 nets
+for long wires and slew, and its setup repair ended at -93.3 ps, behind
+the tiles' clock pins; the tile clock delay stage and the second repair
+then met setup and hold on the global routes, with the hold margin on the
+tile clock pins at 13 ps.
+
+The read registers of banks 0, 1, 2, 6 and 7 lie 182.1, 151.5, 42.3,
+182.2 and 152.4 um from their SRAMs in this placement (``make
+check-floorplan-top``, limit 20 um), as in the earlier build.
