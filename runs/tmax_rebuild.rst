@@ -148,3 +148,41 @@ tile clock pins at 13 ps.
 The read registers of banks 0, 1, 2, 6 and 7 lie 182.1, 151.5, 42.3,
 182.2 and 152.4 um from their SRAMs in this placement (``make
 check-floorplan-top``, limit 20 um), as in the earlier build.
+
+Flat timing on the global routes
+--------------------------------
+
+Before the detailed route, the flat check was run on the second repair's
+database with the global router's parasitic estimate (``placed_views.tcl``
+with ``estimate_parasitics -global_routing``, a copy outside the tree) and
+the tile's sign-off views, once for each of its three runs. These are
+estimates, not sign-off figures::
+
+   clk insertion delay at SS (ps)
+     Group                  Sinks      Min     Mean      Max
+     top                     5398    439.8    495.7    534.9
+     g_tile[1].u_tile        9123    524.9    552.3    577.0
+     all                    78382    439.8    542.1    577.0
+   FAIL: skew is 137.2 ps, limit at most 100 ps
+   FAIL: setup WNS is -39.8 ps, limit at least 0 ps    (done_ready -> u_merge.done_id[25])
+   hold WNS at SS  16.9 ps   (inside g_tile[1], tracker scan input)
+   hold WNS at FF   6.8 ps   (inside g_tile[1], tracker scan input)
+
+The skew is 137.2 ps against 285.7 ps on the previous RTL's final top.
+Each tile's own registers spread over about 52 ps (511 to 577 ps), and the
+top's earliest sinks (``u_matcher.answer_addr``, ``u_intake``,
+``u_merge.release_valid`` and ``g_node_bank[4]``'s SRAM at 440 to 448
+ps) come 95 ps before the top's latest. The timing ECO's skew step, which
+brings early sinks to within 40 ps of the registers' mean, has not run on
+this build.
+
+The flat setup miss is a port path. The constraints set the port budgets
+from the mean clock arrival of the level (``at_mean_arrival``), and flat
+that mean takes in the tiles' 72,984 registers, whose arrival is about 47
+ps later than the top's own, so ``done_ready``'s budget starts at a tile
+register's clock pin (578.9 ps). Sign-off of the top reads the tiles as
+macros, whose internal registers do not enter that mean. Every
+crossbar and pop-loop group of every tile meets setup (+10.4 ps at worst,
+``g_tile[4]``'s requests into the matcher) and hold at both corners
+(+39.7 ps at SS, +11.0 ps at FF at worst, the pop request into each
+tile's stack bank).
