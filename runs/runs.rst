@@ -208,3 +208,21 @@ and fill.
      - none (global route and full reroute)
      - 0 after 14 router iterations on the full reroute (80 min on 14 threads); stalled at 3,128 after 7 on the repaired routes
      - 45,623 cells, die 609.6 x 317.5 um
+   * - ``tmax_rebuild``
+     - rtu_tile
+     - synthesis to GDS and views with the tracker mend, from an empty build folder; whole sign-off run passes, with the release bars too
+     - +5.5 (sign-off)
+     - 0
+     - +5.1 ps at FF, +11.3 ps at SS (sign-off)
+     - none
+     - 0 after 7 router iterations (45 min on 12 threads); sign-off DRC passes
+     - 40,860 synthesised cells, die 129.6 x 88.6 um
+   * - ``tmax_rebuild``
+     - rtu
+     - synthesis to the threshold-voltage ECO on the mended tile, in the same build; timing ECO, final and sign-off not reached
+     - +0.1 (second repair); -87.2 routed in detail; +0.6 in the ECO session
+     - 0 (second repair); -5,336.0 routed
+     - +13.8 ps (second repair); -14.8 ps routed, at FF
+     - none (global route and full reroute)
+     - 0 after 9 router iterations (58 min on 14 threads)
+     - 45,710 cells, die 609.6 x 317.5 um

@@ -129,7 +129,21 @@ SS, hold at FF, from each stage's ``.summary``), against the build of
      - +0.1 / 0
      - +13.8
      - -26.4 / +15.0
-STAGES_LATER
+   * - full reroute (62 min)
+     - 45,710
+     - -37.1 / -441.5
+     - +7.4
+     - -29.1 / +5.9
+   * - detailed route (58 min, 14 threads)
+     - 45,710
+     - -87.2 / -5,336.0
+     - -14.8
+     - -95.4 / -12.1
+   * - threshold-voltage ECO (124 swaps)
+     - 45,710
+     - +0.6 / 0
+     - -14.8
+     - not reached
 
 The global route needed 30 extra iterations and ends with no overflow
 (M6 at 22.9% of its resource). Route guides against free tracks
@@ -138,7 +152,13 @@ The global route needed 30 extra iterations and ends with no overflow
    M4: 63526 guides; gcells at 90% or more 3284, at 100% or more 1789 of 595433
    M6: 32556 guides; gcells at 90% or more 7576, at 100% or more 6453 of 595433
 
-The full M6 gcells lie again over the middle node banks (x 296 to 342 um,
+On the full reroute of the repaired netlist (28 extra iterations, no
+overflow) the same count reads::
+
+   M4: 61604 guides; gcells at 90% or more 2833, at 100% or more 1448 of 595433
+   M6: 27278 guides; gcells at 90% or more 5426, at 100% or more 4401 of 595433
+
+against 4,563 full M6 gcells on the earlier build's reroute. The full M6 gcells lie again over the middle node banks (x 296 to 342 um,
 y 102 to 205 um). The first route repair inserted 950 buffers on 760 nets
 for long wires and slew, and its setup repair ended at -93.3 ps, behind
 the tiles' clock pins; the tile clock delay stage and the second repair
@@ -186,3 +206,34 @@ crossbar and pop-loop group of every tile meets setup (+10.4 ps at worst,
 ``g_tile[4]``'s requests into the matcher) and hold at both corners
 (+39.7 ps at SS, +11.0 ps at FF at worst, the pop request into each
 tile's stack bank).
+
+Detailed route and what remains
+-------------------------------
+
+On the full reroute the detailed route reached no violations in nine
+iterations (58 min on 14 threads, against 14 iterations and 80 min in the
+earlier build)::
+
+   violations after each iteration: 28,495  6,993  5,596  595  222  68  25  25  0
+
+Its own report reads -87.2 ps WNS and -5,336.0 ps TNS at SS, the worst
+path inside the matcher (``u_matcher.sample_q[27]`` to ``draft_q[1]``),
+and -14.8 ps of hold at FF (``u_intake.held_data``). The
+threshold-voltage ECO chose 124 swaps, after which its session reads +0.6
+ps at SS with hold unchanged; the two timing ECO rounds, which repair
+hold, were running when this record was written, and the final database,
+GDS, views, the top's sign-off run and the project's checks were not
+reached. ``make signoff`` continues from the ECO stages.
+
+.. image:: images/rtu_tmax_routed.png
+
+Not checked
+-----------
+
+- The top has no sign-off run, and no flat check on extracted parasitics.
+  The flat figures above are estimates on global routes.
+- The crossing entries now named bit by bit were validated as a
+  configuration (``signoff validate``) only; the top's crossings check has
+  not run on them.
+- The hold-at-SS flat run was seen to pass on estimates and to fail on an
+  unknown check name, not on a real hold miss.
