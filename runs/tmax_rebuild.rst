@@ -220,8 +220,13 @@ Its own report reads -87.2 ps WNS and -5,336.0 ps TNS at SS, the worst
 path inside the matcher (``u_matcher.sample_q[27]`` to ``draft_q[1]``),
 and -14.8 ps of hold at FF (``u_intake.held_data``). The
 threshold-voltage ECO chose 124 swaps, after which its session reads +0.6
-ps at SS with hold unchanged; the two timing ECO rounds, which repair
-hold, were running when this record was written, and the final database,
+ps at SS with hold unchanged. The first timing ECO round's session read
+the extracted routes at +0.6 ps, -14.8 ps of hold and 119 slew or
+capacitance misses, inserted 32 buffers for slew, 18 for setup and 4 for
+hold, and read +7.1 ps, +8.0 ps of hold and no electrical miss before
+routing the changed nets; its detailed route began with 5,519 violations.
+That route and the second round were running when this record was
+written, and the final database,
 GDS, views, the top's sign-off run and the project's checks were not
 reached. ``make signoff`` continues from the ECO stages.
 
