@@ -505,6 +505,9 @@ module rtu_tb;
   task automatic load_case();
     string folder = {cases_dir, "/", case_name, "/"};
     string extras;
+    have_second = 1'b0;
+    have_bound = 1'b0;
+    have_unbounded = 1'b0;
     for (int word = 0; word < IMAGE_WORDS; word++) begin
       image_first[word] = '0;
       image_second[word] = '0;
