@@ -73,12 +73,34 @@ endef
 define openroad_stage
 	@echo "== $(1): $(2)"
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	@FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
+	@$(call openroad_command,$(1),$(2),$(3),$(4),$(5),$(6)) \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/$(2).summary
+endef
+define openroad_command
+FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_STAGE=$(2) \
 	  FLOW_INPUT=$(4) FLOW_OUTPUT=$@ FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	  FLOW_DONT_USE="$(DONT_USE)" $(5) \
 	  openroad -no_init -no_splash -threads $(or $(6),$(NUM_CORES)) -exit $(3) \
-	  > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	  > $(BUILD)/$(1)/logs/$(2).log 2>&1
+endef
+
+# An ECO stage whose detailed route stops with DRT-1231 writes the nets
+# of the pins without an access point to its access file and stops; it
+# then runs again in a new session, which takes their wires off too, up to
+# four runs in all (flow/common/eco.tcl). Each run's log is kept.
+define openroad_eco_stage
+	@echo "== $(1): $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@rm -f $(BUILD)/$(1)/reports/$(2).access_nets $(BUILD)/$(1)/logs/$(2).run*.log
+	@run=1; until $(call openroad_command,$(1),$(2),$(3),$(4),$(5),$(6)); do \
+	  cp $(BUILD)/$(1)/logs/$(2).log $(BUILD)/$(1)/logs/$(2).run$$run.log; \
+	  if [ $$run -lt 4 ] && grep -q '^ECO route: DRT-1231' $(BUILD)/$(1)/logs/$(2).log; then \
+	    grep '^ECO route: DRT-1231' $(BUILD)/$(1)/logs/$(2).log; \
+	    echo "$(2): run $$run stopped on a pin without an access point; run $$((run + 1)) takes its net's wires off"; \
+	    run=$$((run + 1)); \
+	  else tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; fi; \
+	done
 	@cat $(BUILD)/$(1)/reports/$(2).summary
 endef
 
@@ -358,7 +380,7 @@ $(5): $(TOP)/keys/$(1).key $(4) $(TILE_ROUTED_VIEWS)
 $(TOP)/keys/$(2).key: $(TOP)/keys/$(1).key $(TILE)/keys/views.key FORCE
 	$$(call stamp,$$< $(TILE)/keys/views.key flow/rtu/eco_repair.tcl flow/rtu/margins.tcl flow/rtu/clock.tcl flow/common/eco.tcl flow/rtu/route_settings.tcl flow/rtu/extract.tcl $(TOP_LAYOUT),$(TOP_ROUTE_CORES))
 $(6): $(TOP)/keys/$(2).key $(4) $(5) $(TILE_ROUTED_VIEWS)
-	$$(call openroad_stage,rtu,$(2),flow/rtu/eco_repair.tcl,$(4),$(TOP_ENV) FLOW_SPEF=$(5),$(TOP_ROUTE_CORES))
+	$$(call openroad_eco_stage,rtu,$(2),flow/rtu/eco_repair.tcl,$(4),$(TOP_ENV) FLOW_SPEF=$(5),$(TOP_ROUTE_CORES))
 endef
 $(eval $(call top_eco_round,eco_extract,eco_repair,eco_apply,$(TOP)/12_eco.odb,$(TOP)/12_eco.spef,$(TOP)/13_eco_repair.odb))
 $(eval $(call top_eco_round,eco_extract2,eco_repair2,eco_repair,$(TOP)/13_eco_repair.odb,$(TOP)/13_eco_repair.spef,$(TOP)/14_eco_repair2.odb))

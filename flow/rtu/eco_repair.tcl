@@ -225,6 +225,10 @@ fill_rows
 
 # Take the wires off every net of a new or resized cell
 set count_line [clear_changed_wires $before]
+set access_count [clear_access_nets]
+if {$access_count > 0} {
+  append count_line ", and $access_count nets that an earlier run of this stage met without a pin access point"
+}
 puts $count_line
 lappend lines $count_line
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/congestion_eco_repair.rpt
@@ -232,7 +236,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/conge
 # Route the changed nets
 # Every other net keeps its wires, so the router's first iterations route
 # only the nets without any.
-detailed_route -output_drc $::env(FLOW_REPORTS)/eco_repair_drc.rpt -droute_end_iter 64 -verbose 1
+route_changed_nets $::env(FLOW_REPORTS)/eco_repair_drc.rpt
 save_stage
 
 # Timing on the new wires, extracted after the database is written
