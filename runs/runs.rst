@@ -226,3 +226,12 @@ and fill.
      - none (global route and full reroute)
      - 0 after 9 router iterations (58 min on 14 threads)
      - 45,710 cells, die 609.6 x 317.5 um
+   * - ``tmax_rebuild``
+     - rtu
+     - both timing ECO rounds (the second run again after DRT-1231), final database, GDS, views, hand-off and the whole sign-off run: ``SIGNOFF FAIL rtu`` (setup, slew, port clock skew, clock slew at TT)
+     - -48.8 (sign-off); +7.1 and +10.2 in the ECO sessions, -75.3 and -48.8 routed
+     - -630.1 (sign-off)
+     - +5.7 ps at FF (sign-off); flat -1.1 ps at FF, +16.9 ps at SS
+     - none
+     - each ECO round's route to 0; sign-off DRC and LVS pass
+     - 45,926 cells, die 609.6 x 317.5 um

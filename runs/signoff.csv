@@ -2,19 +2,19 @@ name,figure,value
 rtu,bench_nodes_per_cycle,1.9168
 rtu,bench_steady_end_ns,24173
 rtu,bench_steady_start_ns,17993
-rtu,cell_area_um2,5877.01
+rtu,cell_area_um2,6613.85
 rtu,core_area_um2,191547
 rtu,die_area_um2,193545
 rtu,excepted_endpoints,40
 rtu,exceptions,7
-rtu,hold_slack_ns,0.008707
+rtu,hold_slack_ns,0.005737
 rtu,max_delays_ns,1
 rtu,period_ns,1
-rtu,power_mw,272.225
-rtu,setup_slack_ns,-0.0424
-rtu,synth_cells,26398
-rtu,timed_endpoints,29142
-rtu,wire_length_um,1.32428e+06
+rtu,power_mw,274.895
+rtu,setup_slack_ns,-0.048832
+rtu,synth_cells,28564
+rtu,timed_endpoints,33798
+rtu,wire_length_um,1.37547e+06
 rtu_tile,bench_nodes_per_cycle,1.921
 rtu_tile,bench_steady_end_ns,24401
 rtu_tile,bench_steady_start_ns,18309

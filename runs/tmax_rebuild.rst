@@ -220,23 +220,103 @@ Its own report reads -87.2 ps WNS and -5,336.0 ps TNS at SS, the worst
 path inside the matcher (``u_matcher.sample_q[27]`` to ``draft_q[1]``),
 and -14.8 ps of hold at FF (``u_intake.held_data``). The
 threshold-voltage ECO chose 124 swaps, after which its session reads +0.6
-ps at SS with hold unchanged. The first timing ECO round's session read
-the extracted routes at +0.6 ps, -14.8 ps of hold and 119 slew or
-capacitance misses, inserted 32 buffers for slew, 18 for setup and 4 for
-hold, and read +7.1 ps, +8.0 ps of hold and no electrical miss before
-routing the changed nets; its detailed route began with 5,519 violations.
-That route and the second round were running when this record was
-written, and the final database,
-GDS, views, the top's sign-off run and the project's checks were not
-reached. ``make signoff`` continues from the ECO stages.
+ps at SS with hold unchanged.
 
-.. image:: images/rtu_tmax_routed.png
+Timing ECO rounds
+-----------------
+
+The build stopped with the session during the first round's route and
+was continued by ``make signoff`` from the stages that the build folder
+held. The second round's detailed route then stopped 5 minutes in with
+DRT-1231 (``u_matcher.draft_q[63]/SI`` without an access point), on a net
+that kept its old wire. The rounds now write the nets of such pins to an
+access file and run again in a new session that takes those wires off
+too (commit ``68975e7``); since their script changed, both rounds ran
+again. The first round gave the same figures as before. Each round's
+summary::
+
+   round 1  start     +0.6 ps, hold -14.8 ps, 119 slew or capacitance misses
+            repaired  +7.1 ps, hold +8.0 ps, none (54 long-wire, 32 slew, 18 setup, 4 hold buffers, 24 resized)
+            routed    -75.3 ps WNS, -480.9 ps TNS, hold -5.8 ps, 47 misses (39 min; router 5,519 470 338 8 3 0)
+   round 2  repaired  +10.2 ps, hold +8.0 ps, none (17 long-wire buffers, 31 cells added, 12 resized)
+            run 1     DRT-1231 on net _00522_ after 9 min
+            routed    -48.8 ps WNS, -630.1 ps TNS, hold +5.7 ps, 23 misses (34 min; router 2,261 217 162 0)
+
+Each round meets setup in its own session and misses once its nets are
+routed. The worst path after the second round runs from ``g_tile[4]``'s
+``req_fetch`` into ``u_matcher.fetch_next[4]`` through an AOI211x1 that
+drives 16.4 fF of routed wire at a 253 ps slew; the second round's setup
+repair moved that path from -38.0 to +10.4 ps by resizing and swapping
+pins beside it, and the routed path came back with the same cells and the
+same wire. A net that a repair touches loses its extracted wire and is
+estimated from placement, which reads short of the routed wire here. A
+probe of a third round that estimated from the global routes instead
+(``estimate_parasitics -global_routing`` under the extracted wires, a
+copy of the stage outside the tree, on the final database) stopped at
+once with a floating-point signal inside the legaliser of
+``insert_buffer`` at the SRAM skew step; it was not pursued.
+
+Sign-off of the top
+-------------------
+
+``make signoff`` ran the whole ``signoff run`` of both levels. The tile
+passed again. The top (commit ``68975e7`` with the pending list of this
+record's commit) read ``SIGNOFF FAIL rtu``: 25 checks passed, among them
+DRC (2,927 s), LVS, IR drop, routing, gate-level simulation, equivalence,
+crossings, bench, coverage and mutants; it failed on::
+
+   slack        setup/func/SS  -48.8 ps, 29 of 16,707 endpoints, -630.1 ps in all
+                               g_tile[4].u_tile/req_fetch -> u_matcher.fetch_next[4]
+   electrical   slew at SS, TT and FF in both modes: 14, 10 and 9 pins over 320 ps,
+                long_wire_145354/A 523.8 ps at SS, _31084_/C1 336.7 ps
+   clocks       port_skew/func/SS/clk 66.5 ps (at most 50), u_intake.held_data[140]
+                at 416.0 ps against a mean of 482.5 ps, 174 of 566 over; at TT 54.5 ps
+                clock slew at TT 70.9 ps (at most 60), g_node_bank[1].u_read.read_data[3]
+   record       figures of the previous RTL's top (renewed with --record afterwards)
+   goals        1.921 node tests a cycle (open)
+
+Hold at FF is +5.7 ps, power 274.9 mW, wire 1.3755 m, cell area 6,613.9
+um2, IR drop 1.517% of the top's supply (``make check-ir-split``: sum
+with the tile's 1.645% against 3%). Each miss stands in the pending list
+with its figure, mode and corner.
+
+Project checks on the final databases
+-------------------------------------
+
+- ``check-final``: every target but the read registers (182.1, 151.5,
+  42.3, 182.2 and 152.4 um from their SRAMs against 20 um); SLVT 7.5%,
+  utilization 63.4%, 45,926 cells.
+- ``scan-flush``: passed at both levels (16 chains and 78,484 scan flops
+  at the top); ``check-scan-paths`` passed; ``check-spine`` passed;
+  ``check-ir-split`` passed; ``test-xcheck`` passed.
+- ``check-flat`` on extracted parasitics::
+
+     clk insertion delay at SS (ps)
+       top                     5398    416.0    482.6    545.8
+       g_tile[1].u_tile        9123    558.9    586.4    611.0
+       all                    78382    416.0    557.7    611.0
+     FAIL: insertion delay, max is 611.0 ps, limit at most 595 ps
+     FAIL: skew is 195.0 ps, limit at most 100 ps
+     FAIL: setup WNS is -64.8 ps (done_ready -> u_merge.done_id[7]), TNS -3,808.2 ps
+     g_tile[4] crossbar out -51.9 ps; every other tile group met
+     hold at SS +16.9 ps (pass)
+     hold at FF -1.1 ps (u_xbar.rs_valid[0] -> g_tile[0] rs_valid_q), FAIL
+     clk insertion delay at FF: 268.7 to 430.2 ps, skew 161.5 ps
+
+  The skew grew from 137.2 ps on the global-route estimate to 195.0 ps:
+  the top's earliest port registers (``u_intake``) sit at 416 ps, and the
+  tiles' latest registers at 611 ps.
+
+The flat table (``make flat-table``) was not made again from these
+databases; ``doc/flat_timing.rst`` is still the previous RTL's.
+
+.. image:: images/rtu_final.png
 
 Not checked
 -----------
 
-- The top has no sign-off run, and no flat check on extracted parasitics.
-  The flat figures above are estimates on global routes.
+- The first estimate-based flat figures above (global routes) were
+  superseded by the flat check on extracted parasitics.
 - The crossing entries now named bit by bit were validated as a
   configuration (``signoff validate``) only; the top's crossings check has
   not run on them.

@@ -7,53 +7,54 @@ eight identical hardened tiles (`rtu_tile`) around a top level (`rtu`) that
 holds 20 SRAMs, the node crossbar and the external ports, on ASAP7 at 1.0 GHz
 (SS, 0.63 V, 100 C).
 
-![Top level of the current build, routed in detail: tiles green, SRAMs orange, standard cells blue, pins red](runs/images/rtu_tmax_routed.png)
+![Final top level of the current build: tiles green, SRAMs orange, standard cells blue, pins red](runs/images/rtu_final.png)
 
 The tile is signed off: its whole `signoff run` passes, with the release
 bars too (`SIGNOFF PASS rtu_tile`), on a layout made again from its RTL in
-this build (`runs/tmax_rebuild.rst`). The top is not signed off. It is
-being built again, from an empty build folder by one `make signoff`, on
-that tile; the stages that it has reached and their figures are in
-`runs/tmax_rebuild.rst`. The last top that reached a whole sign-off run
-was built from an earlier RTL, before the node banks' read registers
-(`runs/top_eco.rst`: `SIGNOFF OPEN rtu`, setup -42.4 ps), and no longer
-describes the design. Release 1.0 is not marked, since the top of the
-current RTL has no final database yet.
+this build (`runs/tmax_rebuild.rst`). The top is not signed off. This
+build took it from an empty build folder through both timing ECO rounds
+to a final database, GDS and views, and its whole `signoff run` reads
+`SIGNOFF FAIL rtu`: setup misses by 48.8 ps at SS, 14 pins break the slew
+limit, the port registers' clock skew is 66.5 ps against 50 ps, and 22
+clock pins break the clock slew limit at TT. Each of these stands in the
+pending list with its figure, mode and corner; DRC, LVS, IR drop,
+equivalence, gate-level simulation and 20 other checks pass. Release 1.0
+is not marked, since the top is not signed off.
 
 ## Targets and results
 
-The tile's figures come from the build of `runs/tmax_rebuild.rst` (stage
-keys of commit `68e9add`) and its whole `signoff run` with `--record`. The
-top's figures marked "this build" come from the flow's own reports of the
-same build; those marked "earlier build" come from the build of
+The figures of both levels come from the build of `runs/tmax_rebuild.rst`
+(tile on the stage keys of commit `68e9add`, top through its timing ECO
+rounds on those of commit `68975e7`) and the whole `signoff run` of each
+level by `make signoff` in that build; the top's recorded figures were
+renewed with `--record`. Those marked "earlier build" come from the build of
 `runs/top_read_registers.rst` (the current top RTL on the tile before the
-tracker mend, stage keys of commit `e7ab5ec`), whose databases no longer
-exist; those marked "previous RTL" come from the whole sign-off run of
-`runs/top_eco.rst` (figures of commit `d174687`). Setup is at SS and hold
-at FF unless named, with 5% derates and 30 ps of setup uncertainty,
-propagated clocks and, at sign-off, extracted parasitics.
+tracker mend), whose databases no longer exist. Those marked "previous RTL" come from the whole
+sign-off run of `runs/top_eco.rst` (figures of commit `d174687`). Setup
+is at SS and hold at FF unless named, with 5% derates and 30 ps of setup
+uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz | +5.5 ps WNS at SS, sign-off | `runs/tmax_rebuild.rst` |
-| Core clock, top | 1.0 GHz | this build: +0.1 ps WNS at SS on the global routes after the second repair, routed in detail -87.2 ps (TNS -5,336.0 ps, inside the matcher), +0.6 ps in the threshold-voltage ECO's session, timing ECO rounds and sign-off not reached; earlier build routed in detail -95.4 ps; previous RTL -42.4 ps at sign-off (open) | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst`, `runs/top_eco.rst` |
-| Hold | met at SS and FF | tile +5.1 ps at FF and +11.3 ps at SS (sign-off); top this build +13.8 ps at FF on the global routes, routed in detail -14.8 ps before the timing ECO; flat on the global routes (estimates) +16.9 ps at SS and +6.8 ps at FF | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
+| Core clock, top | 1.0 GHz | -48.8 ps WNS, -630.1 ps TNS at SS, 29 endpoints, at sign-off (open); each timing ECO round met setup in its session (+7.1, +10.2 ps) and missed once its nets were routed (-75.3, -48.8 ps) | `runs/tmax_rebuild.rst` |
+| Hold | met at SS and FF | tile +5.1 ps at FF and +11.3 ps at SS, top +5.7 ps at FF (sign-off); flat across the hierarchy +16.9 ps at SS and -1.1 ps at FF (open) | `runs/tmax_rebuild.rst`, `make check-flat` |
 | Throughput | 2.0 nodes per cycle | 1.921 on the bench's workload; 1.86 to 1.94 on balanced resident workloads at 16 rays a tile, 1.73 to 1.90 after many rays start together, every lost frame lost in the matcher; at most 0.25 over the busiest bank's share of node tests (open; Specification, Size and throughput) | bench `test=workload`, `runs/throughput.rst` |
 | Tile size | about 25,000 cells | 40,056 placed, 46,025 after global route (open) | `runs/tmax_rebuild.rst` |
-| Top size | about 17,000 cells | this build: 38,731 placed, 45,710 after the repairs (open) | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
+| Top size | about 17,000 cells | 38,731 placed, 45,926 final (open) | `runs/tmax_rebuild.rst` |
 | Tile utilization | 58% | 58.4% placed in this build (58.2% for the frozen design) | `make check-floorplan` |
 | Tile outline | 3:2, fixed at RTL freeze | 129.6 x 88.6 um (core 1.475:1), a locked goal of at most 11,478 um2 (11,477 at sign-off) | `make check-floorplan` |
 | Top outline | about 2:1 | 609.6 x 317.5 um (1.92:1) | `make check-floorplan-top` |
 | Channels between tiles | at most 12 um | 11.664 um | `make check-floorplan-top` |
-| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 251.7 ps at SS, largest port register deviation 8.7 ps at sign-off; top of this build, flat on the global routes (estimates): 439.8 to 577.0 ps, skew 137.2 ps; previous RTL, flat: 275.5 to 561.2 ps, skew 285.7 ps (open) | `runs/tmax_rebuild.rst`, `runs/top_eco.rst` |
-| SLVT share | at most 35% | tile 6.2%, top 5.6%, placed in this build | `make check-floorplan`, `make check-floorplan-top` |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.122% VDD, 0.128% VSS; previous RTL: top 1.511% at sign-off, 1.687% in all | `runs/tmax_rebuild.rst`, `runs/top_eco.rst` |
-| Power | | tile 16.70 mW on the sustained workload at TT; previous RTL: top 272.2 mW with the tiles and SRAMs | `runs/tmax_rebuild.rst`, `runs/top_eco.rst` |
+| Insertion delay, skew | 595 ps, 100 ps | tile: mean register arrival 251.7 ps at SS, largest port register deviation 8.7 ps at sign-off; top: port register skew 66.5 ps at SS against 50 ps at sign-off (open); flat on the final databases 416.0 to 611.0 ps at SS, skew 195.0 ps (open) | `runs/tmax_rebuild.rst` |
+| SLVT share | at most 35% | tile 6.2% placed, top 7.5% final | `make check-floorplan`, `make check-final` |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.128%, top 1.517%, 1.645% in all | `make check-ir-split` |
+| Power | | tile 16.70 mW on the sustained workload at TT; top 274.9 mW with the tiles and SRAMs | `runs/tmax_rebuild.rst` |
 | Top global route | no overflow | this build: none (61 min), 6,453 M6 gcells hold more guides than free tracks after it and 4,401 after the full reroute of the repaired netlist; earlier build 7,522 and 4,563 | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
-| Top DRC and routing | clean | this build: detailed route on the full reroute to 0 violations in 9 iterations (58 min on 14 threads); sign-off DRC not run | `runs/tmax_rebuild.rst` |
-| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `6183317` |
-| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 99 and 102 and tile 26 and 99 proved invisible at the ports | CI on `6183317`, `runs/mutants.rst` |
-| Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top (5,500 top scan flops placed); flush and scan-path proof passed on the previous RTL's final netlists | `runs/top_rebuild.rst`, `make check-floorplan-top` |
+| Top DRC and routing | clean | detailed route to 0 violations in 9 iterations, each ECO round's route to 0; sign-off DRC, LVS and routing pass; 14 slew misses at SS (open) | `runs/tmax_rebuild.rst` |
+| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `68975e7` |
+| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 99 and 102 and tile 26 and 99 proved invisible at the ports | CI on `68975e7`, `runs/mutants.rst` |
+| Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top (5,500 top scan flops); flush and scan-path proof pass on this build's final netlists | `make scan-flush check-scan-paths` |
 
 ## Status
 
@@ -84,10 +85,13 @@ Closed:
   mutants, gate-level simulation, equivalence, crossings, timing in both
   modes at SS, TT and FF, electrical, DRC, the LVS trace, power and IR
   drop among them.
-- The hand-off (`make handoff`, `doc/handoff.rst`) and the flat timing
-  table (`make flat-table`, `doc/flat_timing.rst`, made from the previous
-  RTL's final databases).
-- CI passes in 13 min 45 s on a fresh clone of `6183317` with an empty
+- The top's final database, GDS and views from one `make signoff` of an
+  empty build folder, with its whole `signoff run` (`SIGNOFF FAIL rtu`,
+  the misses below), scan flush and scan-path proof passing at both
+  levels, and the drop split (1.645% against 3%).
+- The hand-off (`make handoff`, `doc/handoff.rst`), made from this
+  build's final databases.
+- CI passes in 13 min 55 s on a fresh clone of `68975e7` with an empty
   HOME, its parts side by side.
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay
@@ -96,14 +100,18 @@ Closed:
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The top of the current RTL has no final database and no sign-off run.
-  This build of it is routed in detail with no violations (9 router
-  iterations) and has had its threshold-voltage ECO. The two timing ECO
-  rounds, the final database, GDS and views, the sign-off run, the flat
-  check on extracted parasitics and the scan flush were not reached.
-  `make signoff` continues from the last stage that the build folder
-  holds. From an empty folder the tile took 64 minutes, and the top 3 h 42
-  min from its floorplan to the end of its detailed route.
+- The top is not signed off (`runs/tmax_rebuild.rst`): setup -48.8 ps at
+  SS in func (29 endpoints, `g_tile[4]`'s fetch request into the
+  matcher); 14 pins over the slew limit at SS (523.8 ps at worst, on the
+  input of a long-wire buffer of the second ECO round); port register
+  clock skew 66.5 ps at SS and 54.5 ps at TT against 50 ps (the intake
+  registers clocked early); clock slew 70.9 ps against 60 ps at TT on the
+  read registers of bank 1. Each timing ECO round met setup in its own
+  session and missed once its nets were routed, because a net that a
+  repair touches is estimated from placement, short of its routed wire.
+  From an empty folder the tile took 64 minutes; the top took 3 h 42 min
+  to the end of its detailed route, 39 and 43 minutes for the two ECO
+  rounds, and its sign-off run 49 minutes.
 - The read registers of banks 0, 1, 2, 6 and 7 lie 42 to 182 um from
   their banks in this build's placement, beside the crossbar's
   multiplexers, where the timing-driven placer put them; the floorplan
@@ -123,12 +131,15 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The tile and top are above their cell estimates.
 - Top mutants 4 and 9 change only orders that the specification leaves
   free, so no test can see them, and 111 is argued invisible, not proved.
-- Flat timing across the hierarchy on the second repair's global routes
-  (estimated parasitics, `runs/tmax_rebuild.rst`): skew 137.2 ps against
-  100 ps at SS, the top's earliest sinks 95 ps ahead of its latest; setup
-  -39.8 ps on the `done_ready` port, whose budget flat counts from a mean
-  that takes in the tiles' registers; every tile group and hold at SS and
-  FF met. Not yet run on extracted parasitics of the current RTL.
+- Flat timing across the hierarchy on the final databases (`make
+  check-flat`): skew 195.0 ps against 100 ps and insertion delay up to
+  611.0 ps against 595 ps at SS, the top's port registers from 416 ps and
+  the tiles' latest registers at 611 ps; setup -64.8 ps on the
+  `done_ready` port, whose budget flat counts from a mean that takes in
+  the tiles' registers, and -51.9 ps on `g_tile[4]`'s path that sign-off
+  names; hold +16.9 ps at SS and -1.1 ps at FF (`u_xbar.rs_valid[0]` into
+  `g_tile[0]`). The flat table (`doc/flat_timing.rst`) is still made from
+  the previous RTL's final databases.
 
 ## Using the repository
 
