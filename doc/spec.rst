@@ -561,37 +561,60 @@ alone. The records in ``runs/`` give the counts of each synthesis.
      - Tile cells (Yosys and ABC, boundaries kept)
      - Workload, nodes per cycle
      - Balanced resident workloads, nodes per cycle
+     - The same, 10,000 cycles after many rays start together
    * - 32
      - 47,581
      - 1.9945
-     - 1.946 to 1.995
+     - 1.93 to 1.99
+     - 1.81 to 1.99
    * - 24
      - 43,601
      - 1.9819
-     - 1.937 to 1.992
+     - 1.92 to 1.99
+     - 1.79 to 1.98
    * - 16
      - 39,584
      - 1.9210
-     - 1.862 to 1.936
+     - 1.85 to 1.94
+     - 1.72 to 1.90
 
 The top synthesises to 24,592 cells in the flow against its estimate of
 17,000, and placement adds about 5,800 repeaters and buffers. The crossbar
 is the largest unit (7,773 cells in a synthesis of the top alone), followed
 by the fill feeder (2,921) and the node-buffer control (2,699).
 
-The node-per-cycle figures are the bench's steady window on the RTL of
-commit ``35cba55``, on the project's workload case and on the balanced
-resident workloads of ``tests/throughput`` (run ``throughput``). The
-workload case visits 0.135 leaf requests per node test, well below the 0.5
-that the leaf port allows at 2 nodes a cycle.
+The node-per-cycle figures are on the RTL of commit ``35cba55``. The
+workload column is the bench's steady window (from the done record of the
+first eighth of the measured pass's rays to the offer of its last ray) on
+the project's workload case, which visits 0.135 leaf requests per node
+test, well below the 0.5 that the leaf port allows at 2 nodes a cycle. The
+resident columns hold for balanced resident workloads: trees whose every
+visited node stays in the node buffer and whose node tests spread evenly
+over the eight banks (the busiest bank takes at most 0.127 of them), as
+the 4-ary trees of 24 to 340 nodes of ``tests/throughput`` with rays from
+two families of starts and directions (runs ``throughput_spread`` and
+``throughput``, 274 cases at 24 and at 32 rays a tile and 146 at 16). The
+first resident column is the same steady window; the second is the 10,000
+cycles after every ray slot first fills, while the rays still run in step.
+The lower end of each range lies at least 0.005 below the lowest case
+measured, rounded down to the hundredth, since a tree not tried can read
+lower than any one sample; the upper end is the highest, to the hundredth.
 
 The throughput target of 2 nodes a cycle equals the capacity of the eight
 banks and the eight tiles, so every frame of every tile must carry a node
-test. The RTU misses it. On resident workloads whose node tests are spread
-evenly over the eight banks it sustains 1.86 to 1.94 node tests a cycle at
-16 rays a tile over the bench's window, and 1.73 to 1.90 in the 10,000
-cycles after many rays start together. Every frame short of 2.0 is lost in
-the matcher, which pairs fewer tiles with banks than a maximum matching of
-the same requests would (1.98 on the same workloads). With an uneven
-spread the rate is at most 0.25 divided by the busiest bank's share of
-node tests, and it rises with the rays a tile, to 1.95 to 1.995 at 32.
+test. The RTU misses it. Every frame short of 2.0 is lost in the matcher,
+which pairs fewer tiles with banks than a maximum matching of the same
+requests would (1.97 to 2.00 on the same workloads). The rate depends on
+these, in order of weight:
+
+- The spread of node tests over the banks: a bank serves one node every 4
+  cycles, so the rate is at most 0.25 divided by the busiest bank's share
+  of node tests.
+- The rays a tile, as the table gives them.
+- On balanced trees, the tree, through the number of distinct banks that a
+  tile's waiting rays ask for at once: over the trees of one size the rate
+  follows that number closely (correlation 0.89 to 0.96), and the larger
+  trees, on which it is lower, read lower (340 nodes against 96 at 32 rays
+  a tile: 5.6 to 6.0 banks against 5.9 to 6.4). The share of leaf requests
+  and the rays' starts and directions move it little.
+- Rays that start together, the last column.

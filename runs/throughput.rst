@@ -293,8 +293,8 @@ nodes and of leaf shares 1/32, 1/16 and 3/16):
      - 1.894 to 1.995
    * - 10,000 cycles after every slot first fills
      - 1.728 to 1.901
-     - 1.811 to 1.984
-     - 1.834 to 1.992
+     - 1.804 to 1.984
+     - 1.818 to 1.992
    * - 62.5%, 75% and 100% of the groups on banks 0 to 3
      - 1.595 to 1.602, 1.339 to 1.340, 1.004 to 1.005
      - 1.614 to 1.615, 1.341 to 1.343, 1.004 to 1.007
@@ -307,6 +307,161 @@ of the bottom slots as leaves. A maximum matching of the same requests
 gives 1.978 to 1.984 on the 96-node trees at 16 rays a tile (4,870 lost
 frames of 79,592 for seed 1, of which a maximum matching recovers 3,993).
 
+Spread over trees (run ``throughput_spread``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table above rests on two to four trees of each shape. To see how far
+the figure moves from tree to tree, the ``spread`` set of
+``resident.sh`` runs many seeds of the two balanced shapes, each seed with
+two families of rays on the same tree: the default rays, and varied rays
+aimed at the middle twentieth of the root box, whose outside starts lie 1
+to 2.5 half-widths of its longest axis from its centre, 5% of them with a
+t-max drawn from 0 to 500 and 2% of their direction components zero. The
+RTL, bench and monitors are those of commit ``a798a35`` (the RTL of
+``35cba55``), the generator and scripts those of this record's commit::
+
+   tests/throughput/resident.sh -s "16 24 32" -c spread -n 32 -j 14 BUILD               (42 min 41 s)
+   tests/throughput/resident.sh -s "24 32" -c spread -n 64 -f 33 -t 340 -j 14 BUILD     (37 min 59 s)
+   tests/throughput/resident.sh -s "16 24 32" -c all -j 4 BUILD                         (18 min 6 s)
+
+The third run repeats the ``all`` set of the table above on these sources
+and gives the same figures to the last digit, but for the low ends of the
+row of the 10,000 cycles after every slot first fills at 24 and 32 rays a
+tile: 1.804 and 1.818, on the trees of 340 nodes, where the table had
+1.811 and 1.834, the lowest of the other trees. The table now holds the
+figures of this run. All 720 bench runs
+passed and every frame table added up. Node tests a cycle over the bench's
+window, lowest to highest with the mean, over the seeds of each shape and
+family of rays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 22 14 14 10
+
+   * - Shape, rays
+     - Rays a tile
+     - Cases
+     - Window (mean)
+     - After the fill
+     - Maximum matching
+     - Banks a tile asks
+   * - 96 nodes, default
+     - 16
+     - 32
+     - 1.8675 to 1.9106 (1.8825)
+     - 1.732 to 1.849
+     - 1.9745 to 1.9896
+     - 4.35 to 4.49
+   * - 96 nodes, varied
+     - 16
+     - 32
+     - 1.8679 to 1.8986 (1.8827)
+     - 1.729 to 1.849
+     - 1.9740 to 1.9873
+     - 4.33 to 4.48
+   * - 340 nodes, default
+     - 16
+     - 32
+     - 1.8810 to 1.8957 (1.8891)
+     - 1.763 to 1.860
+     - 1.9796 to 1.9854
+     - 4.43 to 4.48
+   * - 340 nodes, varied
+     - 16
+     - 32
+     - 1.8818 to 1.8959 (1.8897)
+     - 1.747 to 1.839
+     - 1.9793 to 1.9857
+     - 4.42 to 4.49
+   * - 96 nodes, default
+     - 24
+     - 32
+     - 1.9293 to 1.9692 (1.9531)
+     - 1.827 to 1.921
+     - 1.9865 to 1.9967
+     - 5.31 to 5.74
+   * - 96 nodes, varied
+     - 24
+     - 32
+     - 1.9280 to 1.9757 (1.9531)
+     - 1.821 to 1.921
+     - 1.9876 to 1.9976
+     - 5.36 to 5.83
+   * - 340 nodes, default
+     - 24
+     - 96
+     - 1.9297 to 1.9549 (1.9427)
+     - 1.804 to 1.929
+     - 1.9883 to 1.9940
+     - 5.29 to 5.61
+   * - 340 nodes, varied
+     - 24
+     - 96
+     - 1.9274 to 1.9552 (1.9435)
+     - 1.811 to 1.929
+     - 1.9881 to 1.9945
+     - 5.25 to 5.60
+   * - 96 nodes, default
+     - 32
+     - 32
+     - 1.9625 to 1.9859 (1.9759)
+     - 1.833 to 1.955
+     - 1.9942 to 1.9984
+     - 5.93 to 6.33
+   * - 96 nodes, varied
+     - 32
+     - 32
+     - 1.9590 to 1.9879 (1.9749)
+     - 1.833 to 1.946
+     - 1.9930 to 1.9986
+     - 5.86 to 6.38
+   * - 340 nodes, default
+     - 32
+     - 96
+     - 1.9381 to 1.9676 (1.9558)
+     - 1.818 to 1.949
+     - 1.9894 to 1.9956
+     - 5.57 to 6.04
+   * - 340 nodes, varied
+     - 32
+     - 96
+     - 1.9378 to 1.9678 (1.9556)
+     - 1.835 to 1.950
+     - 1.9891 to 1.9957
+     - 5.56 to 6.04
+
+What the spread shows:
+
+- At 16 rays a tile every case reads inside the range of the table above
+  (1.862 to 1.936). At 24 and 32 the lowest trees read below it: 1.9274
+  at 24 against 1.9369, and 1.9378 at 32 against 1.9458, both on trees of
+  340 nodes. The standard deviation over the 192 cases of 340 nodes at 32
+  rays a tile is 0.0058, so the two seeds of the table above sampled the
+  middle and low side of a range about 0.03 wide.
+- The tree, not the family of rays, sets most of it: over the 96 seeds of
+  340 nodes at 32 rays a tile the two families' figures correlate at 0.85,
+  and the lowest seeds are low under both (seed 36: 1.9378 and seed 87:
+  1.9381 are the lowest of each family).
+- Over the cases of one shape, family and size, the figure follows the
+  mean number of distinct banks in a requesting tile's mask at the sample
+  (correlation 0.89 to 0.96), and with it the maximum-matching bound. The
+  busiest bank's share of node tests (0.1237 to 0.1238 on 96 nodes, 0.1261
+  to 0.1262 on 340, one value a shape with the default rays, which visit
+  every node) and the leaf requests a node test (0.27 to 0.33) do not
+  explain it (correlations of -0.25 to 0.18). Every lost frame is in the
+  two matcher classes.
+- The 10,000 cycles after the fill read 0.01 to 0.15 below the window.
+
+The specification's table states each range from these runs and the
+table above: its lower end lies at least 0.005 below the lowest case
+measured, rounded down to the hundredth, and its upper end is the highest
+case to the hundredth. Over the window at 16, 24 and 32 rays a tile the
+lowest cases read 1.8619, 1.9274 and 1.9378 and the highest 1.9364,
+1.9917 and 1.9948 (1.85 to 1.94, 1.92 to 1.99 and 1.93 to 1.99); after the
+fill the lowest read 1.728, 1.804 and 1.818 and the highest 1.901, 1.984
+and 1.992 (1.72 to 1.90, 1.79 to 1.98 and 1.81 to 1.99). The highest come
+from the trees of 24 and 48 nodes of the table above.
+
 The figure depends on these, in order of weight:
 
 - The spread of node tests over the banks. A bank serves one node every 4
@@ -316,6 +471,10 @@ The figure depends on these, in order of weight:
 - Rays a tile: the 96-node trees give about 1.88 at 16, 1.95 at 24 and
   1.98 at 32, as a tile asks for more distinct banks at the sample (4.4 at
   16, 6.2 at 32).
+- The tree, on balanced banks: it sets how many distinct banks a tile's
+  waiting rays ask for at once, and the figure follows that count; trees
+  of 340 nodes ask fewer and read lower than trees of 96 (run
+  ``throughput_spread`` above).
 - Rays that start together: in the 10,000 cycles after every slot first
   fills, the rays run in step and ask for fewer distinct banks (3.9 to 4.2
   at 16), and the rate reads 0.06 to 0.13 lower than over the window.
@@ -330,9 +489,11 @@ Not checked
 
 - The classes of the first table are of one case and one seed
   (``test=workload``, seed 1, 16 rays a tile). The resident workloads are
-  one family of tree shapes with random seeds and one bench seed; a
-  resident workload of another shape, with rays of other directions, can
-  read below their range.
+  one family of tree shapes with random seeds, two families of rays and
+  one bench seed; a resident workload of another shape can read below
+  their range, and the stated lower ends hold only a margin of 0.005 to
+  0.01 below the lowest case measured. Why some trees make a tile's rays
+  ask for fewer distinct banks was not traced to a property of the tree.
 - The gains are counted on fixed requests. Neither change was written,
   simulated, synthesised or timed.
 - The monitor's build takes the behavioural clock gate of ``tests/unit``

@@ -9,9 +9,15 @@ sizes="16 32"
 jobs=4
 set_name=main
 threads=3
+seeds=32
+first=1
+trees="96 340"
+# Rays of other shapes: aimed at the middle twentieth, outside starts 1 to 2.5
+# half-widths away, 5% with a finite t-max, 2% of direction components zero
+varied="--aim 0.05 --distance 1 2.5 --finite-tmax 0.05 500 --parallel 0.02"
 
 usage() {
-  echo "usage: $0 [-r REVISION] [-s \"16 32\"] [-j JOBS] [-c main|study|all] BUILD"
+  echo "usage: $0 [-r REVISION] [-s \"16 32\"] [-j JOBS] [-c main|study|all|spread] [-n SEEDS] [-f FIRST] [-t \"96 340\"] BUILD"
   exit 2
 }
 
@@ -21,12 +27,15 @@ fail() {
   exit 1
 }
 
-while getopts "r:s:j:c:" option; do
+while getopts "r:s:j:c:n:f:t:" option; do
   case $option in
     r) revision=$OPTARG ;;
     s) sizes=$OPTARG ;;
     j) jobs=$OPTARG ;;
     c) set_name=$OPTARG ;;
+    n) seeds=$OPTARG ;;
+    f) first=$OPTARG ;;
+    t) trees=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -61,15 +70,38 @@ if [ "$set_name" = study ] || [ "$set_name" = all ]; then
     for share in 0.03125 0.0625 0.1875; do cases+=("--nodes 96 --seed $seed --leaf-share $share"); done
   done
 fi
+if [ "$set_name" = spread ]; then
+  [ "$seeds" -ge 1 ] 2>/dev/null || fail "-n takes a number of seeds, not $seeds"
+  [ "$first" -ge 1 ] 2>/dev/null || fail "-f takes the first seed, not $first"
+  for nodes in $trees; do
+    for seed in $(seq "$first" $((first + seeds - 1))); do
+      cases+=("--nodes $nodes --seed $seed" "--nodes $nodes --seed $seed $varied")
+    done
+  done
+fi
 [ ${#cases[@]} -gt 0 ] || usage
 
-# Write the cases from the checkout's model
-mkdir -p "$out/cases"
+# Write the cases from the checkout's model, a few at a time
+mkdir -p "$out/cases" "$out/generate"
 names=(workload)
+index=0
 for arguments in "${cases[@]}"; do
+  index=$((index + 1))
   # shellcheck disable=SC2086
-  python3 "$here/resident_cases.py" --out "$out/cases" $arguments | tee "$out/generate.log" | sed "s/^/resident: /"
-  names+=("$(sed -n 's/^\([^:]*\): building.*/\1/p' "$out/generate.log")")
+  python3 "$here/resident_cases.py" --out "$out/cases" $arguments > "$out/generate/$index.log" 2>&1 &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
+done
+wait
+index=0
+for arguments in "${cases[@]}"; do
+  index=$((index + 1))
+  log=$out/generate/$index.log
+  sed "s/^/resident: /" "$log"
+  name=$(sed -n 's/^\([^:]*\): building.*/\1/p' "$log")
+  [ -n "$name" ] && grep -q "^$name: [0-9]* nodes below the root" "$log" || fail "case $arguments was not written"
+  names+=("$name")
 done
 
 # Export the sources once, with the monitors of the checkout

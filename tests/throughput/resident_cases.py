@@ -138,27 +138,40 @@ def place(root, low_share):
         bvh.assign_group(node, (LEAF_BASE + number * GROUP_BYTES) // bvh.NODE_BYTES)
 
 
-def middle_ray(rng, line, lo, hi, inside):
-    """Ray through the middle fifth of the root box, from inside the box or
-    from a shell around it."""
+def middle_ray(rng, line, lo, hi, shape):
+    """Ray through the middle of the root box (shape.aim of its extent on
+    every axis), from inside the box or from a shell around it.
+
+    With the defaults every ray starts inside the box or 3 half-widths of
+    the box's longest axis from its centre, has t-max +infinity and no zero
+    direction component, and draws no more random numbers than that needs.
+    """
     centre = [(lo[a] + hi[a]) / 2 for a in range(3)]
     size = [hi[a] - lo[a] for a in range(3)]
-    target = [centre[a] + rng.uniform(-0.1, 0.1) * size[a] for a in range(3)]
+    target = [centre[a] + rng.uniform(-shape.aim / 2, shape.aim / 2) * size[a] for a in range(3)]
     while True:
-        if rng.random() < inside:
+        if rng.random() < shape.inside:
             origin = [rng.uniform(lo[a], hi[a]) for a in range(3)]
         else:
             direction = [rng.gauss(0, 1) for _ in range(3)]
             norm = sum(v * v for v in direction) ** 0.5
             if norm < 1e-3:
                 continue
-            origin = [centre[a] + direction[a] / norm * max(size) * 1.5 for a in range(3)]
+            near, far = shape.distance
+            reach = near if near == far else rng.uniform(near, far)
+            origin = [centre[a] + direction[a] / norm * max(size) * (reach / 2) for a in range(3)]
         origin = [f32(v) for v in origin]
         heading = [f32(target[a] - origin[a]) for a in range(3)]
         if min(abs(v) for v in heading) > 1e-6 * max(size):
             break
-    inverse = [bits(1.0 / v) for v in heading]
-    return Ray(ray_id(rng, line), [bits(v) for v in origin], inverse, POSITIVE_INFINITY)
+    if shape.parallel:
+        heading = [0.0 if rng.random() < shape.parallel else v for v in heading]
+    inverse = [make_cases.inverse_bits(rng, v) for v in heading]
+    tmax = POSITIVE_INFINITY
+    share, bound = shape.finite_tmax
+    if share and rng.random() < share:
+        tmax = bits(rng.uniform(0.0, bound))
+    return Ray(ray_id(rng, line), [bits(v) for v in origin], inverse, tmax)
 
 
 def case_name(arguments):
@@ -167,7 +180,15 @@ def case_name(arguments):
         name += "_leaf%g" % arguments.leaf_share
     if arguments.low_share != 0.5:
         name += "_low%g" % arguments.low_share
+    if rays_changed(arguments):
+        name += "_aim%g_far%g-%g_tmax%g-%g_par%g" % (arguments.aim, *arguments.distance, *arguments.finite_tmax,
+                                                     arguments.parallel)
     return name
+
+
+def rays_changed(arguments):
+    return (arguments.aim, tuple(arguments.distance), tuple(arguments.finite_tmax), arguments.parallel) != (
+        0.2, (3.0, 3.0), (0.0, 0.0), 0.0)
 
 
 def main():
@@ -180,6 +201,14 @@ def main():
     parser.add_argument("--low-share", type=float, default=0.5, help="share of the child groups on banks 0 to 3")
     parser.add_argument("--inside", type=float, default=0.5, help="share of rays that start inside the root box")
     parser.add_argument("--cover", type=float, nargs=2, default=(0.9, 1.0), help="child extent against its parent's")
+    parser.add_argument("--aim", type=float, default=0.2,
+                        help="share of the root box's extent, about its centre on every axis, that rays aim at")
+    parser.add_argument("--distance", type=float, nargs=2, default=(3.0, 3.0),
+                        help="range of the outside starts' distance from the box centre, in half-widths of its "
+                             "longest axis")
+    parser.add_argument("--finite-tmax", type=float, nargs=2, default=(0.0, 0.0), metavar=("SHARE", "BOUND"),
+                        help="share of rays whose t-max is drawn from 0 to BOUND instead of +infinity")
+    parser.add_argument("--parallel", type=float, default=0.0, help="share of direction components set to zero")
     parser.add_argument("--name", help="case folder name")
     arguments = parser.parse_args()
     if arguments.nodes < 4 or arguments.nodes % 4:
@@ -187,9 +216,20 @@ def main():
     if not 1 <= arguments.rays <= 1000:
         fail("the bench measures 1 to 1000 rays of a case")
     name = arguments.name or case_name(arguments)
-    command = "%s --nodes %d --seed %d --rays %d --leaf-share %g --low-share %g --inside %g --cover %g %g" % (
-        GENERATOR, arguments.nodes, arguments.seed, arguments.rays, arguments.leaf_share, arguments.low_share,
-        arguments.inside, arguments.cover[0], arguments.cover[1])
+    if not 0 < arguments.aim <= 1:
+        fail("--aim must lie in (0, 1]")
+    if not 1 <= arguments.distance[0] <= arguments.distance[1]:
+        fail("--distance must be two half-widths, at least 1 and in order")
+    if not (0 <= arguments.finite_tmax[0] <= 1 and arguments.finite_tmax[1] >= 0):
+        fail("--finite-tmax takes a share from 0 to 1 and a bound of at least 0")
+    if not 0 <= arguments.parallel < 1:
+        fail("--parallel must lie in [0, 1)")
+    command = ("%s --nodes %d --seed %d --rays %d --leaf-share %g --low-share %g --inside %g --cover %g %g"
+               % (GENERATOR, arguments.nodes, arguments.seed, arguments.rays, arguments.leaf_share,
+                  arguments.low_share, arguments.inside, arguments.cover[0], arguments.cover[1]))
+    if rays_changed(arguments):
+        command += " --aim %g --distance %g %g --finite-tmax %g %g --parallel %g" % (
+            arguments.aim, *arguments.distance, *arguments.finite_tmax, arguments.parallel)
     started = time.time()
     print("%s: building %s" % (name, command), flush=True)
 
@@ -206,7 +246,7 @@ def main():
 
     # Rays and their traversal
     lo, hi = make_cases.scene_box(root)
-    rays = [middle_ray(rng, line, lo, hi, arguments.inside) for line in range(arguments.rays)]
+    rays = [middle_ray(rng, line, lo, hi, arguments) for line in range(arguments.rays)]
     case = Case(name, root.address, image, rays)
     case.results = [traverse(case.memory, root.address, ray) for ray in rays]
     if any(result.losses for result in case.results):

@@ -39,7 +39,7 @@ uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 | Core clock, tile | 1.0 GHz | +5.5 ps WNS at SS, sign-off | `runs/tmax_rebuild.rst` |
 | Core clock, top | 1.0 GHz | -48.8 ps WNS, -630.1 ps TNS at SS, 29 endpoints, at sign-off (open); each timing ECO round met setup in its session (+7.1, +10.2 ps) and missed once its nets were routed (-75.3, -48.8 ps) | `runs/tmax_rebuild.rst` |
 | Hold | met at SS and FF | tile +5.1 ps at FF and +11.3 ps at SS, top +5.7 ps at FF (sign-off); flat across the hierarchy +16.9 ps at SS and -1.1 ps at FF (open) | `runs/tmax_rebuild.rst`, `make check-flat` |
-| Throughput | 2.0 nodes per cycle | 1.921 on the bench's workload; 1.86 to 1.94 on balanced resident workloads at 16 rays a tile, 1.73 to 1.90 after many rays start together, every lost frame lost in the matcher; at most 0.25 over the busiest bank's share of node tests (open; Specification, Size and throughput) | bench `test=workload`, `runs/throughput.rst` |
+| Throughput | 2.0 nodes per cycle | 1.921 on the bench's workload, every lost frame lost in the matcher; the rates on balanced resident workloads at 16 to 32 rays a tile, and what they depend on, are in Specification, Size and throughput (open) | bench `test=workload`, `runs/throughput.rst` |
 | Tile size | about 25,000 cells | 40,056 placed, 46,025 after global route (open) | `runs/tmax_rebuild.rst` |
 | Top size | about 17,000 cells | 38,731 placed, 45,926 final (open) | `runs/tmax_rebuild.rst` |
 | Tile utilization | 58% | 58.4% placed in this build (58.2% for the frozen design) | `make check-floorplan` |
@@ -123,11 +123,12 @@ Open (each miss is listed in `signoff/pending` with its figure):
   the repairs of the earlier build (`runs/top_read_registers.rst`). The
   multiplexers were not bound to their segments, which would spread the
   lanes along the whole spine rather than lower their number.
-- The throughput goal (Specification, Size and throughput): on resident
-  workloads spread evenly over the banks the RTU sustains 1.86 to 1.94
-  node tests a cycle at 16 rays a tile, and every lost tile frame is lost
-  in the matcher (`runs/throughput.rst`). Two matcher changes with bounds
-  of 1.973 and 1.936 on the bench's workload are proposed and not built.
+- The throughput goal: the bench's workload reads 1.921 node tests a
+  cycle, the rates on balanced resident workloads are in the
+  specification's section Size and throughput, and every lost tile frame
+  is lost in the matcher (`runs/throughput.rst`). Two matcher changes with
+  bounds of 1.973 and 1.936 on the bench's workload are proposed and not
+  built.
 - The tile and top are above their cell estimates.
 - Top mutants 4 and 9 change only orders that the specification leaves
   free, so no test can see them, and 111 is argued invisible, not proved.

@@ -89,24 +89,28 @@ The tree is 4-ary and is built breadth first. The root's four children and every
 | Child box | 90% to 100% of the parent's box on every axis (`--cover 0.9 1`), one child flush with each face of the parent |
 | Bottom nodes | four children each, of which a share (`--leaf-share`, 1/8 by default) of all bottom child slots are leaves and the rest empty children with planes |
 | Leaf records | from 0x18000, outside the node lines, since the RTU never reads them |
-| Rays | 1,000, aimed at the middle fifth of the root box, half of them starting inside it, t-max +infinity |
+| Rays | 1,000, aimed at the middle fifth of the root box (`--aim 0.2`), half of them starting inside it and the rest 3 half-widths of its longest axis from its centre (`--distance 3 3`), t-max +infinity, no zero direction component |
+| Varied rays | the `spread` set's second family: aimed at the middle twentieth (`--aim 0.05`), outside starts 1 to 2.5 half-widths from the centre (`--distance 1 2.5`), 5% with a t-max drawn from 0 to 500 (`--finite-tmax 0.05 500`), 2% of direction components zero (`--parallel 0.02`) |
 
-A node at byte address *A* lives in bank *A*[8:6], line *A*[14:9], so with this placement every node has a line of its own and every bank holds the same number of nodes to within one. Every ray of these shapes visits every node (97 node tests a ray for 96 nodes), and no ray overflows its stack ring (at most 4 entries). The generator checks the unique lines, the ring and the leaf port's limit of 0.5 leaf requests a node test, and it writes the case's facts to `resident.txt` in the case folder. The first line of every file that it writes gives the command that wrote it.
+A node at byte address *A* lives in bank *A*[8:6], line *A*[14:9], so with this placement every node has a line of its own and every bank holds the same number of nodes to within one. With the default rays every ray visits every node (97 node tests a ray for 96 nodes); the varied rays make slightly fewer (94 to 96 a ray for 96 nodes, 330 to 337 for 340), since a ray with a zero direction component or a short t-max misses some boxes. No ray overflows its stack ring (at most 4 entries). The generator checks the unique lines, the ring and the leaf port's limit of 0.5 leaf requests a node test, and it writes the case's facts to `resident.txt` in the case folder. The first line of every file that it writes gives the command that wrote it.
 
 ### Running
 
 Run the script from anywhere in the checkout and name a build folder of your own:
 
-    tests/throughput/resident.sh [-r REVISION] [-s "16 32"] [-j JOBS] [-c main|study|all] BUILD
+    tests/throughput/resident.sh [-r REVISION] [-s "16 32"] [-j JOBS] [-c main|study|all|spread] [-n SEEDS] [-f FIRST] [-t "96 340"] BUILD
 
 | Option | Default | Meaning |
 | --- | --- | --- |
 | `-r` | `HEAD` | revision whose `rtl/`, `tb/`, `designs/` and `tests/cases/` are exported with `git archive` |
 | `-s` | `16 32` | values of `RAYS_PER_TILE`; each gets its own copy of the sources with `rtl/rtu_pkg.sv` changed and its own bench |
 | `-j` | 4 | bench runs at a time |
-| `-c` | `main` | `main`: four seeds of the 96-node shape and two of the 340-node shape; `study`: two seeds each of a bank imbalance (`--low-share` 0.625, 0.75, 1), of 24, 48 and 192 nodes, and of leaf shares 1/32, 1/16 and 3/16; `all`: both |
+| `-c` | `main` | `main`: four seeds of the 96-node shape and two of the 340-node shape; `study`: two seeds each of a bank imbalance (`--low-share` 0.625, 0.75, 1), of 24, 48 and 192 nodes, and of leaf shares 1/32, 1/16 and 3/16; `all`: both; `spread`: many seeds of the balanced shapes, each with both families of rays |
+| `-n` | 32 | `spread`: seeds a shape |
+| `-f` | 1 | `spread`: first seed |
+| `-t` | `96 340` | `spread`: node counts of the shapes |
 
-The script writes the cases from the checkout's model, builds the bench as `run.sh` does (Verilator on 3 threads, the sign-off defines), and runs `+test=workload +case=NAME +cases=BUILD/cases` with the sign-off plusargs on every case and on the project's own `workload` case. It then runs `frame_table.py` on every run and prints one table. Each build takes about 80 s. A run of the 96-node shape takes 12 s to 25 s and one of the 340-node shape 40 s to 80 s, so the `main` set at two sizes takes about 7 min and `all` at three sizes about 18 min.
+The script writes the cases from the checkout's model, a few at a time, builds the bench as `run.sh` does (Verilator on 3 threads, the sign-off defines), and runs `+test=workload +case=NAME +cases=BUILD/cases` with the sign-off plusargs on every case and on the project's own `workload` case. It then runs `frame_table.py` on every run and prints one table. Each build takes about 80 s. A run of the 96-node shape takes 12 s to 25 s and one of the 340-node shape 40 s to 80 s, so the `main` set at two sizes takes about 7 min and `all` at three sizes about 18 min.
 
 You can write a single case by hand, for example:
 
@@ -118,7 +122,9 @@ You can write a single case by hand, for example:
 | `src/`, `raysN/src/` | the exported sources, and the copy for `RAYS_PER_TILE` = N |
 | `raysN/obj/bench` | the bench with the frame monitor and the slot monitor bound in |
 | `raysN/NAME/` | `run.log`, `frames.trace.gz`, `slots.trace.gz`, `frames.txt` (the frame table), `table.rst`, `seconds` |
+| `generate/` | the generator's log of each case |
 | `results.txt` | one row a run |
+| `ranges.txt` | for each shape and size, the lowest and highest figures over its seeds and the seed of the lowest |
 
 The script ends with `PASS` when every bench run passed and every frame table added up.
 
