@@ -312,6 +312,52 @@ databases; ``doc/flat_timing.rst`` is still the previous RTL's.
 
 .. image:: images/rtu_final.png
 
+Third-round probe with clock steps
+----------------------------------
+
+A third round was tried once on the second round's database and the
+final extraction, as a copy of the repair stage outside the tree on 14
+threads, with two clock steps before its data repairs:
+
+- Each register clock net with a pin over 55 ps at SS took a BUFx12
+  repeater at the centre of those pins: the read registers of node banks
+  1, 6 and 7 went from 75.2, 56.6 and 59.9 ps to 23.6, 18.2 and 19.0 ps,
+  and ``u_matcher.answer_addr[161]`` from 77.5 to 19.6 ps. A larger driver
+  alone, tried first, took bank 1's net only to 69.0 ps.
+- The clock gate ``u_intake.u_held_gate``, whose 208 port registers
+  reached the clock at 416.0 to 438.7 ps at SS against a mean of 482.9 ps,
+  took two BUFx12 on its output. The session then read them at 454.1 to
+  476.7 ps, and all 566 port registers at 444.3 to 507.5 ps, none more
+  than 50 ps from the mean.
+
+The session read +10.0 ps WNS, +8.1 ps hold and no slew or capacitance
+miss after 28 cells added and 50 resized. Routed (router 1,476, 164, 109,
+then 0 violations) and extracted::
+
+   ECO routed: WNS -53.7 ps, TNS -445.3 ps at SS, hold 2.3 ps, TNS 0.0 ps at FF, 1 slew or capacitance violations at SS and FF
+
+   Startpoint: u_intake.held_data[56]$_DFF_P_
+   Endpoint: g_pair[3].u_ray_state_bank.u_macro
+                         506.2  506.2   clock network delay (propagated)
+                   69.1   28.7 1457.0 v g_pair[3].u_ray_state_bank.u_macro/wd_in[9] (fakeram7_64x256)
+                                -53.7   slack (VIOLATED)
+
+   Startpoint: g_tile[4].u_tile (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_matcher.fetch_next[4]$_SDFFE_PN0P_
+        3   16.3  252.4   53.0  996.1 v _44720_/Y (AOI211x1_ASAP7_75t_SL)
+                                -40.3   slack (VIOLATED)
+
+The worst path now runs from the delayed intake registers to the write
+data of the farthest ray-state bank, 394 um east through ten buffers,
+which read -20.1 ps at the sign-off before the probe. Its launch clock
+reaches the register at 506.2 ps on the routed wires against at most
+476.7 ps in the session, which estimated the gate's two new clock nets
+from placement; the difference was not traced net by net. The probe was
+not taken into the flow. Moving the intake's clock later takes from paths
+to the far ray-state banks that have no slack to give, so that step
+needs those write paths repaired first or with it. The routed clock-slew
+figures of the repeaters were not read.
+
 Not checked
 -----------
 

@@ -109,6 +109,11 @@ Open (each miss is listed in `signoff/pending` with its figure):
   read registers of bank 1. Each timing ECO round met setup in its own
   session and missed once its nets were routed, because a net that a
   repair touches is estimated from placement, short of its routed wire.
+  A third-round probe outside the flow, which also put repeaters on the
+  long clock leaves and delayed the intake's clock gate by two buffers,
+  met the clock limits in its session but read -53.7 ps of setup routed,
+  from the delayed intake registers to the farthest ray-state bank's
+  write data; it was not taken into the flow.
   From an empty folder the tile took 64 minutes; the top took 3 h 42 min
   to the end of its detailed route, 39 and 43 minutes for the two ECO
   rounds, and its sign-off run 49 minutes.
