@@ -307,8 +307,11 @@ Project checks on the final databases
   the top's earliest port registers (``u_intake``) sit at 416 ps, and the
   tiles' latest registers at 611 ps.
 
-The flat table (``make flat-table``) was not made again from these
-databases; ``doc/flat_timing.rst`` is still the previous RTL's.
+The flat table (``make flat-table``, 7 min 47 s) was made again from these
+databases at commit ``e2f7014``: its worst setup row is -64.8 ps (top
+registers, the ``done_ready`` path above) and its worst hold row at FF
++5.7 ps (``u_intake.held_data[62]`` into ``g_pair[0]``'s ray-state bank);
+its hold groups do not take the ``rs_valid`` path of the flat check.
 
 .. image:: images/rtu_final.png
 

@@ -144,8 +144,11 @@ Open (each miss is listed in `signoff/pending` with its figure):
   `done_ready` port, whose budget flat counts from a mean that takes in
   the tiles' registers, and -51.9 ps on `g_tile[4]`'s path that sign-off
   names; hold +16.9 ps at SS and -1.1 ps at FF (`u_xbar.rs_valid[0]` into
-  `g_tile[0]`). The flat table (`doc/flat_timing.rst`) is still made from
-  the previous RTL's final databases.
+  `g_tile[0]`). The flat table (`doc/flat_timing.rst`) is made from this
+  build's final databases; its worst setup row is the same -64.8 ps, and
+  its hold rows at FF (+5.7 ps at worst) take the crossbar data, pop-loop,
+  top-register and SRAM-input groups, not the `rs_valid` path that
+  `make check-flat-fast` names.
 
 ## Using the repository
 
