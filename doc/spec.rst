@@ -382,7 +382,11 @@ Requests and grants
   received at edge *e* with ``req_*`` at edge *e* + 1, choosing a ray
   waiting for that bank (or for a root test, or to fetch). From edge *e* + 1
   ``req_mask``, ``req_root`` and ``req_fetch`` leave out the ray chosen, and
-  the top reads them no earlier than edge *e* + 2 for the tile's next grant. A read grant puts
+  the top reads them no earlier than edge *e* + 2 for the tile's next grant.
+  Fetch grants take the asking tiles in turn: while a tile requests a
+  fetch, and no root test, in the cycle in which each frame's grants are
+  computed, and no fill or root-copy load takes its port, the other tiles
+  receive at most 13 fetch grants before it receives one. A read grant puts
   the line's four beats on the lane 5 cycles after the answer; a root
   grant sends a root-test burst; a fetch grant sends nothing, and the node
   arrives later as a node burst. A read of an invalid line returns a

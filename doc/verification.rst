@@ -734,7 +734,10 @@ Run them from the project's root, each with an output folder of its own:
 gets a test, or an entry in the run record "Mutant runs" that argues why no
 input at the ports can see it. Where the argument can be proved,
 ``tests/equiv/prove.py`` proves it with Yosys and ABC on the unit that holds
-the mutant (``tests/equiv/README.md``).
+the mutant (``tests/equiv/README.md``). A mutant that breaks a property of
+the specification that the bench cannot observe at the ports, such as the
+turns of fetch grants (Specification, Tile interface, Requests and grants),
+gets a proof of that property on its unit, and the mutant must fail it.
 
 Four-state reset check
 ----------------------

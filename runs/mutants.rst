@@ -506,3 +506,101 @@ and top 111, argued and not proved. Coverage and gate-level simulation were
 not run. The proofs start from registers and memories at zero, as the tool's
 own do, so a node bank that powers up with other contents is covered by the
 argument that no read reaches a line before its fill, not by the proof.
+
+Fetch turns (run mutants_fetch_turns)
+-------------------------------------
+
+CI on a fresh clone of ``94beb4c`` (sign-off tool 1.6d, ``-j 8`` for the
+top) drew a control mutant that no earlier record lists, and set aside top
+99, which it had drawn before:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 829 s
+   control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 1 set aside)
+   note: control: set aside by rule, without proof, and redrawn: 99. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 112 (control): rtl/rtu_matcher.sv:268: 'phase == 2'd2' inverted as the condition of 'end else if (phase == 2'd2) begin', in the logic of u_matcher.fetch_next
+
+Mutant 112 loads the matcher's next fetch pick in phases 3, 0 and 1 and
+holds it through phase 2, where the original loads it only in phase 2. A
+grant still needs the tile's fetch request, no root request, no fill for
+the tile and a free fill-buffer entry in the cycle in which it is computed,
+so every interface rule of the specification holds and every run of the
+bench passes. What changes is which asking tile gets each fetch. With four
+tiles asking in every frame, a frame-by-frame model of the fetch logic
+grants only tiles 1 and 3, and with all eight only the odd ones, until the
+others stop asking.
+
+To see the size of the effect, the bench was built twice outside the tree,
+from the RTL and from a copy with the mutant written in, each with a
+monitor bound to the matcher (not committed: the bench may not reach
+inside the design). It counted, for each tile that asked to fetch in a
+frame with no root request and no fill for it, the fetch grants that went to
+other tiles since its own, and the longest run of frames in which a tile
+asked without a grant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Grants to others while one tile asks, RTL / mutant
+     - Longest wait in frames, RTL / mutant
+     - Fetch grants, RTL / mutant
+   * - ``test=workload``
+     - 7 / 137
+     - 79 / 582
+     - 704 / 730
+   * - ``test=overflow``
+     - 8 / 662
+     - 40 / 2,774
+     - 1,034 / 880
+   * - ``test=misses``
+     - 7 / 566
+     - 41 / 2,472
+     - 1,154 / 1,089
+   * - ``test=random,seed=2``
+     - 7 / 182
+     - 145 / 1,258
+     - 1,033 / 589
+   * - the other eight runs
+     - 6 to 7 / 9 to 162
+     - 70 to 111 / 176 to 994
+     -
+
+Every run passed with both. A ray of a starved tile then waits up to 2,774
+frames (11,096 cycles) for its fetch, and the bench cannot see it: the
+specification bounds no ray's time in the RTU, and the ports show neither
+when a tile asks nor which tile a ray is in.
+
+The specification now states the turns of fetch grants (Specification, Tile
+interface, Requests and grants): while a tile asks to fetch, and no root
+test, in the cycle in which each frame's grants are computed, and no fill
+or root-copy load takes its port, the other tiles receive at most 13 fetch
+grants before it receives one. ``tests/equiv/prove.py`` proves it on the
+matcher (``"rtu 112"``, ``tests/equiv/fetch_turns.v``) with free requests,
+fills and fill-buffer entries and the top's frame counter, and the mutant
+is its control:
+
+::
+
+   equiv: rtu 112, design: holds (property-directed reachability), 12 s
+   equiv: rtu 112, control: mutant 112
+   equiv: rtu 112, control: fails (the property fails in frame 61), 1 s
+
+The bound is the matcher's own: with a limit of 12 the unchanged matcher
+fails in frame 61 as well. A pick is made a frame before its grant, from
+the pointer that the grant of that frame has not yet moved, so picks and
+grants can interleave and almost two rounds of grants pass between a
+tile's turns. The bench's runs met at most 8. Mutant 9 (a
+blocked tile 6 kept as a fetch candidate) keeps the property, since a
+blocked frame ends a tile's count, and stays argued.
+
+The whole script then ran again, every earlier proof with its control
+and this one, and ended with ``PASS`` (549 s of proofs on one thread,
+beside a layout run).
+
+The sign-off tool still lists 112 as a survivor, because its check runs only
+the bench. Still surviving there: top 4 and 9, which no test from the
+specification can see, 102, proved invisible, 111, argued and not proved,
+and 112, caught by the proof of the fetch turns.

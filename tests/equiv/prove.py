@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence proofs of invisible mutants"""
+"""Equivalence proofs of invisible mutants, and property proofs that a mutant breaks"""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 BOX_FILES = ["rtl/rtu_clock_gate.sv", "rtl/rtu_fp24_sub.sv", "rtl/rtu_fp24_mul.sv", "rtl/rtu_plane_setup.sv",
              "rtl/rtu_plane.sv", "rtl/rtu_sort4.sv", "rtl/rtu_box_tester.sv"]
 PLANE_FILES = ["rtl/rtu_plane_setup.sv", "rtl/rtu_plane.sv"]
+MATCHER_FILES = ["rtl/rtu_pkg.sv", "rtl/rtu_clock_gate.sv", "rtl/rtu_matcher.sv"]
 BANK_FILES = ["rtl/rtu_pkg.sv", "rtl/rtu_clock_gate.sv", "rtl/rtu_node_buffer.sv", "rtl/rtu_sram_256x128.sv",
               "rtl/rtu_node_read.sv"]
 MODELS = ["tests/unit/icg_model.sv", "tb/models/fakeram_256x128.v"]
@@ -29,6 +30,22 @@ TAG_STEP = ("      if (beat_valid && beat_index == 2'd0) begin\n"
 TAG_FLIP = TAG_STEP + ("      else begin\n"
                        "        next_tag <= next_tag ^ 2'b10;\n"
                        "      end\n")
+FETCH_STEP = ("    end else if (phase == 2'd2) begin\n"
+              "      excluded_q <= row_block | req_root | fetch_now;\n"
+              "      root_q <= req_root & ~row_block;\n"
+              "      fetch_q <= fetch_now;\n"
+              "      fetch_next <= fetch_pick;\n"
+              "    end\n")
+FETCH_EVERY = ("    end else begin\n"
+               "      if (phase == 2'd2) begin\n"
+               "        excluded_q <= row_block | req_root | fetch_now;\n"
+               "        root_q <= req_root & ~row_block;\n"
+               "        fetch_q <= fetch_now;\n"
+               "      end\n"
+               "      if (!(phase == 2'd2)) begin\n"
+               "        fetch_next <= fetch_pick;\n"
+               "      end\n"
+               "    end\n")
 TRAILING = "      if (offset[i]) begin\n        offset_trailing = 3'(i);"
 ADDRESS_STEP = ("      if (phase == 2'd3) begin\n"
                 "        bank_address[b] <= {fill_here[b] ? fill_line : read_line[b], 2'd0};\n"
@@ -60,6 +77,7 @@ UNITS = {
     "bank": {"files": BANK_FILES, "tops": ["rtu_node_buffer", "rtu_node_buffer_gate", "rtu_sram_256x128", "rtu_node_read"],
              "miter": "node_bank_miter.v", "memory": True},
     "buffer": {"files": BANK_FILES, "tops": ["rtu_node_buffer", "rtu_node_buffer_gate"], "miter": "buffer_miter.v"},
+    "turns": {"files": MATCHER_FILES, "tops": ["rtu_matcher"], "miter": "fetch_turns.v", "single_clock": True},
     "order": {"files": BANK_FILES, "tops": ["rtu_sram_256x128", "rtu_node_read"], "miter": "bank_order_miter.v",
               "memory": True},
 }
@@ -84,6 +102,12 @@ PROOFS = [
      "what": "rtu_sram_256x128 with bit 4 of its address inverted on even beats, against the plain bank",
      "gates": [],
      "control": ("the order applied to reads only", [], {"READS_ONLY": "1"})},
+    {"name": "rtu 112", "unit": "turns", "engine": "pdr", "kind": "property",
+     "what": "rtu_matcher: fetch turns, the property that mutant 112 (the pick of the next fetch taken in every phase "
+             "but phase 2) breaks",
+     "gates": [],
+     "control": ("mutant 112", [("rtl/rtu_matcher.sv", "rtu_matcher_gate", [(FETCH_STEP, FETCH_EVERY)])],
+                 {"MUTANT": "1"})},
     {"name": "rtu_tile 26", "unit": "plane", "engine": "pdr",
      "what": "rtu_plane, far plane: offset[2] stuck at 1 as the condition of the trailing-zero count",
      "gates": [("rtl/rtu_plane.sv", "rtu_plane_gate", [(TRAILING, TRAILING.replace("offset[i]", "offset[i] || i == 2"))])],
@@ -125,7 +149,8 @@ def write_gate(work, source, module, edits):
 def yosys_script(unit, gates, defines, aiger):
     files = [os.path.join(ROOT, path) for path in unit["files"]] + gates
     reading = ["read_verilog -sv %s" % " ".join(os.path.join(ROOT, model) for model in MODELS)]
-    tops = " ".join("--top %s" % top for top in unit["tops"])
+    modules = unit["tops"] + [os.path.splitext(os.path.basename(gate))[0] for gate in gates]
+    tops = " ".join("--top %s" % top for top in dict.fromkeys(modules))
     parameters = " ".join("-G %s" % value for value in unit.get("parameters", []))
     reading.append("read_slang %s %s --single-unit --ignore-timing --ignore-assertions %s" % (tops, parameters, " ".join(files)))
     for signal in unit.get("expose", []):
@@ -196,7 +221,13 @@ def attempt(proof, gates, defines, label, keep):
     finally:
         if not keep:
             shutil.rmtree(work, ignore_errors=True)
-    say("%s, %s: %s (%s), %.0f s" % (proof["name"], label, verdict, how, time.time() - started))
+    if proof.get("kind") == "property":
+        # The harness's output rises where the property fails
+        shown = {"equivalent": "holds", "differs": "fails"}.get(verdict, verdict)
+        how = how.replace("an output differs", "the property fails").replace("the miter's output", "the check's output")
+    else:
+        shown = verdict
+    say("%s, %s: %s (%s), %.0f s" % (proof["name"], label, shown, how, time.time() - started))
     return verdict, how
 
 
@@ -229,9 +260,10 @@ def main():
     failed = []
     for proof in chosen:
         say("%s: %s" % (proof["name"], proof["what"]))
-        verdict, how = attempt(proof, proof["gates"], proof.get("defines", {}), "mutant", arguments.keep)
+        label = "design" if proof.get("kind") == "property" else "mutant"
+        verdict, how = attempt(proof, proof["gates"], proof.get("defines", {}), label, arguments.keep)
         if verdict != "equivalent":
-            say("%s, mutant: %s" % (proof["name"], how))
+            say("%s, %s: %s" % (proof["name"], label, how))
             failed.append(proof["name"])
         if "control" in proof:
             control = proof["control"]

@@ -53,7 +53,7 @@ uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 | Top global route | no overflow | this build: none (61 min), 6,453 M6 gcells hold more guides than free tracks after it and 4,401 after the full reroute of the repaired netlist; earlier build 7,522 and 4,563 | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
 | Top DRC and routing | clean | detailed route to 0 violations in 9 iterations, each ECO round's route to 0; sign-off DRC, LVS and routing pass; 14 slew misses at SS (open) | `runs/tmax_rebuild.rst` |
 | Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `4e5118d` |
-| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 99 and 102 and tile 26 and 99 proved invisible at the ports | CI on `4e5118d`, `runs/mutants.rst` |
+| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 102 and tile 26 and 99 proved invisible at the ports; top 112, which the bench cannot see, fails a proof of the fetch turns that the specification states; top 99 set aside by the tool | CI on `4e5118d`, `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top (5,500 top scan flops); flush and scan-path proof pass on this build's final netlists | `make scan-flush check-scan-paths` |
 
 ## Status
@@ -137,6 +137,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The tile and top are above their cell estimates.
 - Top mutants 4 and 9 change only orders that the specification leaves
   free, so no test can see them, and 111 is argued invisible, not proved.
+  Top 112 starves some tiles' fetches (up to 2,774 frames in a bench run)
+  while every run of the bench passes; the project's proof of the fetch
+  turns catches it, but the sign-off check, which runs only the bench,
+  lists it as a survivor (`runs/mutants.rst`).
 - Flat timing across the hierarchy on the final databases (`make
   check-flat`): skew 195.0 ps against 100 ps and insertion delay up to
   611.0 ps against 595 ps at SS, the top's port registers from 416 ps and

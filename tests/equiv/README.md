@@ -1,6 +1,6 @@
 # Equivalence proofs of mutants
 
-Some mutants of the sign-off mutant check change nothing that an input at the ports can see, and the sign-off tool's own proof does not settle them within its time limit. `prove.py` proves those with Yosys and ABC on the unit that holds the mutant. Run it from the project's root:
+Some mutants of the sign-off mutant check change nothing that an input at the ports can see, and the sign-off tool's own proof does not settle them within its time limit. `prove.py` proves those with Yosys and ABC on the unit that holds the mutant. It also proves a property of the specification that one visible mutant breaks where the bench cannot observe it (below). Run it from the project's root:
 
     tests/equiv/prove.py                  # every proof, about 9 minutes
     tests/equiv/prove.py "rtu_tile 26"    # one proof
@@ -14,10 +14,13 @@ For each proof the script copies the unit's source into a temporary folder outsi
 | `rtu 102, bank pins` | `rtu_node_buffer`: bank 2 address bit 4 inverted at the SRAM's pins | node buffer, bank 2's SRAM and read register, everything the top sees (`node_bank_miter.v`) | bit 4 inverted for reads only |
 | `rtu 102, register pin` | the same bit inverted at the register's output, so that its hold path sees it too | node buffer against the original with bank 2's address reordered (`buffer_miter.v`) | the original's own address order |
 | `rtu 102, word order` | | bank 2's SRAM and read register with the reordered address against the plain bank (`bank_order_miter.v`) | the order applied to reads only |
+| `rtu 112` (property) | `rtu_matcher`: the pick of the next fetch taken in every phase but phase 2 | matcher, fetch turns (`fetch_turns.v`): the unchanged matcher must keep the property, and the mutant is the control | the mutant |
 | `rtu_tile 26` | `rtu_plane`, far plane: `offset[2]` stuck at 1 as the condition of the trailing-zero count | far-plane unit fed by `rtu_plane_setup` (`plane_miter.v`) | `offset[0]` left out of the count |
 | `rtu_tile 99` | `rtu_box_tester`: `next_tag[1]` inverted in every cycle without a beat 0 | box tester's ring reads, bursts on the frame grid (`ring_miter.v`) | the same mutant with beat 0 in any cycle |
 
-Every proof starts from all registers and memories at zero, as the sign-off tool's own proofs do, and holds `scan_en` at 0. The clock gates are modelled by `tests/unit/icg_model.sv`, and the clock toggles at every solver step. The node-bank SRAM is `tb/models/fakeram_256x128.v`, the sign-off configuration's model. A proof shows that the miter's output stays low, by signal correspondence and property-directed reachability (`&scorr`, `pdr`), or by a 40-frame bounded check and 40-step induction (`bmc3`, `ind`).
+One proof is of a property, not of an equivalence. Mutant 112 changes only which tile gets a fetch grant and when, which the bench cannot see at the ports, but it breaks the turns of fetch grants that the specification states (Specification, Tile interface, Requests and grants). `fetch_turns.v` drives the matcher with free requests, fills and free fill-buffer entries, and the frame counter of the top, and its output rises when a tile that asks to fetch in every frame, with no root request and no fill or root-copy load for it, sees the other tiles take more than 13 fetch grants before its own (`TURN_LIMIT`). The unchanged matcher must keep the output low (printed as `holds`), and the mutant must raise it (`fails`). With `TURN_LIMIT` at 12 the unchanged matcher fails too, so 13 is the matcher's bound.
+
+Every proof starts from all registers and memories at zero, as the sign-off tool's own proofs do, and holds `scan_en` at 0. The clock gates are modelled by `tests/unit/icg_model.sv`, and the clock toggles at every solver step, except on the plane and fetch-turn units: they have one clock, and the fetch-turn check reads nothing behind the matcher's clock gate, so there each solver step is one clock cycle. The node-bank SRAM is `tb/models/fakeram_256x128.v`, the sign-off configuration's model. A proof shows that the miter's output stays low, by signal correspondence and property-directed reachability (`&scorr`, `pdr`), or by a 40-frame bounded check and 40-step induction (`bmc3`, `ind`).
 
 Three proofs rest on more than the miter itself.
 
