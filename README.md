@@ -52,8 +52,8 @@ uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 | Power | | tile 16.70 mW on the sustained workload at TT; top 274.9 mW with the tiles and SRAMs | `runs/tmax_rebuild.rst` |
 | Top global route | no overflow | this build: none (61 min), 6,453 M6 gcells hold more guides than free tracks after it and 4,401 after the full reroute of the repaired netlist; earlier build 7,522 and 4,563 | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
 | Top DRC and routing | clean | detailed route to 0 violations in 9 iterations, each ECO round's route to 0; sign-off DRC, LVS and routing pass; 14 slew misses at SS (open) | `runs/tmax_rebuild.rst` |
-| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `4e5118d` |
-| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 102 and tile 26 and 99 proved invisible at the ports; top 112, which the bench cannot see, fails a proof of the fetch turns that the specification states; top 99 set aside by the tool | CI on `4e5118d`, `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `9c08c92` |
+| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 102 and tile 26 and 99 proved invisible at the ports; top 112, which the bench cannot see, fails a proof of the fetch turns that the specification states; top 99 set aside by the tool | CI on `9c08c92`, `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top (5,500 top scan flops); flush and scan-path proof pass on this build's final netlists | `make scan-flush check-scan-paths` |
 
 ## Status
@@ -91,7 +91,7 @@ Closed:
   levels, and the drop split (1.645% against 3%).
 - The hand-off (`make handoff`, `doc/handoff.rst`), made from this
   build's final databases.
-- CI passes in 13 min 36 s on a fresh clone of `4e5118d` with an empty
+- CI passes in 13 min 54 s on a fresh clone of `9c08c92` with an empty
   HOME, its parts side by side.
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay
