@@ -361,6 +361,35 @@ to the far ray-state banks that have no slack to give, so that step
 needs those write paths repaired first or with it. The routed clock-slew
 figures of the repeaters were not read.
 
+Repeat from an empty folder (run tmax_repeat)
+---------------------------------------------
+
+The build folder did not survive a change of machine, so ``make signoff``
+(without ``-j2``) ran again from an empty folder on the stage keys of
+commit ``94beb4c``, which are those of the build above, with the same
+thread counts. Later commits up to the one that adds this section change
+no stage input.
+
+The tile's flow took 97 minutes to GDS and views (a mutant study and the
+mutant proofs ran beside it on one or two threads) and repeated every
+recorded figure: detailed route +5.5 ps WNS at SS, hold +5.1 ps at FF,
+mean register clock arrival 251.7 ps at SS, and the same violation counts
+in its 7 iterations (15,280, 2,141, 1,510, 58, 2, 2, 0). A CI run on 8 and
+4 threads ran beside the top's clock tree and global route.
+The top's synthesis then ran alone (28,592 cells), and each of its stages
+through the second repair read the figures of the table above to the tenth
+of a picosecond: global placement -43.6 / -695.0 ps, detailed placement
+-4.3 / -5.8 ps, clock tree -1.2 / -1.2 ps and +7.7 ps hold, global route
+(71 minutes, 30 extra iterations) -60.8 / -3,191.9 ps and -68.7 ps hold,
+route repair -93.3 / -712.8 ps, tile clock delay -19.4 / -68.8 ps, second
+repair +0.1 / 0 ps and +13.8 ps hold, 45,710 cells.
+The full reroute (78 minutes) read -37.1 / -441.5 ps and +7.4 ps hold, as
+above. Its detailed route started at 22:53 UTC and had not ended when
+this record was written, and the session's stop ends it, so this repeat
+shows nothing of the detailed route, the
+ECO rounds or sign-off, and none of this section's figures replace the
+ones above.
+
 Not checked
 -----------
 
