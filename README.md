@@ -91,8 +91,13 @@ Closed:
   levels, and the drop split (1.645% against 3%).
 - The hand-off (`make handoff`, `doc/handoff.rst`), made from this
   build's final databases.
+- A repeat of `make signoff` from an empty folder on another machine, on
+  the same stage keys, read the tile's figures exactly and the top's
+  through its full reroute; its detailed route was cut off by the end of
+  the session (`runs/tmax_rebuild.rst`, Repeat from an empty folder).
 - CI passes in 13 min 54 s on a fresh clone of `9c08c92` with an empty
-  HOME, its parts side by side.
+  HOME, its parts side by side. Later commits change only documents and
+  run records.
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay
   (setup at SS, hold at SS and at FF), floorplan targets, drop split, top
