@@ -50,19 +50,27 @@ endef
 
 # ORFS synthesis
 # orfs_synth(level, config, files, extra make arguments)
+# The flow's make runs one job at a time. Under a parallel make it would
+# inherit the job slots, and its rule for 1_2_yosys.v and 1_2_yosys.sdc,
+# which names two targets, would start Yosys once for each: two runs
+# writing and reading the same mem.json and netlist side by side. On a
+# failure the step logs' tails come first and the flow's own last lines
+# and exit status last, so that a shortened console still shows them.
 define orfs_synth
 	@echo "== $(1): synthesis"
 	@rm -rf $(BUILD)/$(1)/orfs/results $(BUILD)/$(1)/orfs/objects $(BUILD)/$(1)/orfs/logs
-	@$(MAKE) --no-print-directory --output-sync=none -f $(FLOW_HOME)/Makefile \
+	@$(MAKE) --no-print-directory --output-sync=none -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath $(2)) PROJECT_DIR=$(CURDIR) \
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
 	  VERILOG_FILES="$(abspath $(3))" NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(DONT_USE)" $(4) synth \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { status=$$?; \
-	  echo "$(1): the flow's synthesis exited with status $$status"; \
-	  tail -30 $(BUILD)/$(1)/logs/synth.log; \
 	  for log in $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/*.log; do \
-	    echo "-- $$log"; tail -15 $$log; done; exit 1; }
+	    echo "-- $$log"; tail -15 $$log; done; \
+	  echo "-- $(BUILD)/$(1)/logs/synth.log"; \
+	  grep -nE 'ERROR|Error|error:|\*\*\*' $(BUILD)/$(1)/logs/synth.log | tail -10; \
+	  tail -20 $(BUILD)/$(1)/logs/synth.log; \
+	  echo "$(1): the flow's synthesis exited with status $$status"; exit 1; }
 	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $@
 	@cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/synth.rpt
 	@grep -E ' cells$$|Chip area' $(BUILD)/$(1)/reports/synth.rpt | sed 's/^ */synth: /'
