@@ -65,10 +65,10 @@ define orfs_synth
 	  VERILOG_FILES="$(abspath $(3))" NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(DONT_USE)" $(4) synth \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { status=$$?; \
-	  for log in $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/*.log; do \
+	  for log in $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/*.log; do [ -e $$log ] || continue; \
 	    echo "-- $$log"; tail -15 $$log; done; \
 	  echo "-- $(BUILD)/$(1)/logs/synth.log"; \
-	  grep -nE 'ERROR|Error|error:|\*\*\*' $(BUILD)/$(1)/logs/synth.log | tail -10; \
+	  grep -nE 'ERROR|Error|error:|\*\*\*' $(BUILD)/$(1)/logs/synth.log | tail -10 || true; \
 	  tail -20 $(BUILD)/$(1)/logs/synth.log; \
 	  echo "$(1): the flow's synthesis exited with status $$status"; exit 1; }
 	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $@
