@@ -32,6 +32,55 @@ set eco_hold_margin 8
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# Wire model of the nets that the repairs change
+# A net that a repair makes or changes loses its extracted wire and is
+# estimated from placement with the kit's mean wire resistance and
+# capacitance per um. On the last routed top each round met setup in its
+# session and missed once routed (+10.2 ps in the session, -48.8 ps
+# routed, on a net whose cells were resized and whose routed wire came
+# back the same). On this build's first ECO input the extracted wires of
+# the signal nets estimated at 2 fF or more read 1.141 times their
+# placement estimates in sum (1.00 at 2 to 4 fF, 1.17 at 8 to 16 fF, a
+# tenth of the nets over 1.5 times). So the session first compares, on
+# its own input, the extracted wire capacitance of those nets with their
+# placement estimates, and scales the signal wire's resistance and
+# capacitance per um by the ratio of the two sums (never below 1) before
+# the estimates that the repairs use. Clock nets keep their own model.
+set eco_calibration_floor 2e-15
+proc calibrate_wire_rc {} {
+  global eco_calibration_floor
+  set scene [sta::find_scene slow]
+  estimate_parasitics -placement
+  set estimates {}
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set estimate [$net wire_capacitance $scene max]
+    if {$estimate >= $eco_calibration_floor} {
+      dict set estimates [get_full_name $net] $estimate
+    }
+  }
+  read_spef -corner slow $::env(FLOW_SPEF)
+  set estimated 0.0
+  set extracted 0.0
+  dict for {name estimate} $estimates {
+    set estimated [expr {$estimated + $estimate}]
+    set extracted [expr {$extracted + [[get_nets $name] wire_capacitance $scene max]}]
+  }
+  if {$estimated <= 0 || $extracted <= 0} {
+    error "ECO wire model: no signal net with a placement estimate of 2 fF or more and an extracted wire"
+  }
+  set scale [expr {max(1.0, $extracted / $estimated)}]
+  # The kit's values in SI units per metre, set again in the user's units per um
+  set um [sta::distance_ui_sta 1.0]
+  set resistance [expr {[est::wire_signal_resistance $scene] * $scale * $um}]
+  set capacitance [expr {[est::wire_signal_capacitance $scene] * $scale * $um}]
+  set_wire_rc -signal -resistance [sta::resistance_sta_ui $resistance] \
+    -capacitance [sta::capacitance_sta_ui $capacitance]
+  return [format "ECO wire model: %d signal nets estimated at 2 fF or more, %.3f pF estimated and %.3f pF extracted, signal wire resistance and capacitance scaled by %.3f" \
+    [dict size $estimates] [expr {$estimated * 1e12}] [expr {$extracted * 1e12}] $scale]
+}
+
 # Parasitics
 # Placement estimates first, then the extracted wires over them: the
 # resizer estimates from placement each net that it makes or changes and
@@ -96,8 +145,10 @@ proc eco_line {label} {
 remove_fillers
 set before [instance_masters]
 global_route -start_incremental
+set wire_line [calibrate_wire_rc]
+puts $wire_line
 read_eco_parasitics
-set lines [list [eco_line start]]
+set lines [list $wire_line [eco_line start]]
 
 # Useful skew at the SRAMs
 # An SRAM whose inputs have less than the target slack and whose outputs
