@@ -235,3 +235,12 @@ and fill.
      - none
      - each ECO round's route to 0; sign-off DRC and LVS pass
      - 45,926 cells, die 609.6 x 317.5 um
+   * - ``eco_wire_model``
+     - rtu
+     - both timing ECO rounds with the wire model scaled by the measured extracted-to-estimated ratio (1.141), on the detailed route of ``tmax_rebuild``; final database, GDS and the whole sign-off run: ``SIGNOFF FAIL rtu`` (setup, port clock skew, clock slew at TT); no slew miss
+     - -73.8 (sign-off); +1.2 and +4.2 in the ECO sessions, -89.5 and -73.8 routed
+     - -86.5 (sign-off), 5 endpoints
+     - +2.9 ps at FF (sign-off)
+     - none
+     - each ECO round's route to 0; sign-off DRC and LVS pass
+     - 45,927 cells, die 609.6 x 317.5 um

@@ -7,11 +7,11 @@ rtu,core_area_um2,191547
 rtu,die_area_um2,193545
 rtu,excepted_endpoints,40
 rtu,exceptions,7
-rtu,hold_slack_ns,0.005737
+rtu,hold_slack_ns,0.002909
 rtu,max_delays_ns,1
 rtu,period_ns,1
-rtu,power_mw,274.895
-rtu,setup_slack_ns,-0.048832
+rtu,power_mw,274.889
+rtu,setup_slack_ns,-0.073808
 rtu,synth_cells,28564
 rtu,timed_endpoints,33798
 rtu,wire_length_um,1.37547e+06

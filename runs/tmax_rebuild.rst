@@ -390,6 +390,13 @@ shows nothing of the detailed route, the
 ECO rounds or sign-off, and none of this section's figures replace the
 ones above.
 
+The build folder was on the machine again in the next session, and the
+detailed route ran again from the full reroute. It repeated the recorded
+run exactly (the same nine violation counts, -87.2 / -5,336.0 ps and
+-14.8 ps hold, 62 min on 14 threads), and the threshold-voltage ECO chose
+the same 124 swaps. The timing ECO rounds then ran with a changed wire
+model, so their figures are those of ``runs/eco_wire_model.rst``.
+
 Not checked
 -----------
 
