@@ -158,6 +158,56 @@ Hold is +2.9 ps at FF, +15.1 ps at TT and +22.3 ps at SS; wire 1.3748 m,
 cell area 6,614.4 um2. The tile's whole ``signoff run`` had not been made
 in this build folder when the top's began; made afterwards on the same
 tile layout, it reads ``SIGNOFF PASS rtu_tile`` (28 passed). The top's
-141.28 mW is 133.6 mW, eight times the tile's 16.70 mW, short of the
-earlier build's 274.89 mW, so the top's power check read no tile power
-without the tile's run.
+141.28 mW lay 133.6 mW, eight times the tile's 16.70 mW, short of the
+earlier build's 274.89 mW: without the tile's run its power check had no
+tile power to count.
+
+A run of the checks that this changes (``signoff run --only
+power,levels,slack,electrical,clocks,record --record``, with the pending
+list of this record, its own output folder) then read: electrical PASS
+(13 of 13), power PASS at 274.89 mW ("each rtu_tile counts with the
+16.7 mW of its own run"), levels PASS, slack and clocks OPEN with the
+figures above, and the record renewed for power, period, setup and hold
+in ``runs/signoff.csv``. The whole run's IR drop, 1.491% of the top's
+supply, also lacked the tiles' power: a run of the power and IR checks
+with the tile's run in place reads 1.517% (10.62 mV), as in the earlier
+build, and the drop split with it 1.645% against 3% (``python3
+scripts/check_ir_split.py`` on that run's report). A whole run with both
+folders in place was not made again.
+
+Project checks on the final databases
+-------------------------------------
+
+- ``check-final``: every target but the read registers, at the same
+  distances as in the earlier build (182.1, 151.5, 42.3, 182.2 and 152.4
+  um against 20 um); SLVT 7.5%, utilization 63.4%, 45,927 cells.
+- ``check-flat`` on extracted parasitics, with the tile's sign-off
+  views::
+
+     clk insertion delay at SS (ps)
+       top                     5398    416.0    482.7    545.8
+       g_tile[1].u_tile        9123    558.8    586.2    610.9
+       all                    78382    416.0    557.6    610.9
+     FAIL: insertion delay, max is 610.9 ps, limit at most 595 ps
+     FAIL: skew is 194.9 ps, limit at most 100 ps
+     FAIL: setup WNS is -73.8 ps (u_intake.held_data[55] -> g_pair[3]'s ray-state bank), TNS -3,035.6 ps
+     g_tile[4] crossbar out -12.9 ps; every other tile group met
+     hold at SS +16.9 ps (pass)
+     hold at FF +1.2 ps (u_xbar.rs_valid[0] -> g_tile[0] rs_valid_q) (pass)
+
+  Flat hold at FF now meets (-1.1 ps on the earlier build's databases).
+- ``make flat-table`` wrote ``doc/flat_timing.rst`` again from these
+  databases: worst setup row -73.8 ps (ray-state bank inputs), worst hold
+  row at FF +4.8 ps.
+- The hand-off (``make handoff``) and the top's views were made from these
+  databases.
+- ``scan-flush``: passed at both levels (16 chains and 78,484 scan flops
+  at the top, 243 s); ``check-scan-paths``, ``check-spine`` and the drop
+  split (above) passed. The four-state reset check, which reads the RTL,
+  ran in CI.
+
+.. image:: images/rtu_eco_wire_model.png
+
+The top after both rounds (``scripts/layout_image.py
+build/rtu/final.odb``): tiles green, SRAMs orange, standard cells blue,
+pins red.
