@@ -17,7 +17,7 @@ trees="96 340"
 varied="--aim 0.05 --distance 1 2.5 --finite-tmax 0.05 500 --parallel 0.02"
 
 usage() {
-  echo "usage: $0 [-r REVISION] [-s \"16 32\"] [-j JOBS] [-c main|study|all|spread] [-n SEEDS] [-f FIRST] [-t \"96 340\"] BUILD"
+  echo "usage: $0 [-r REVISION] [-s \"16 32\"] [-j JOBS] [-c main|study|all|spread|order] [-n SEEDS] [-f FIRST] [-t \"96 340\"] BUILD"
   exit 2
 }
 
@@ -68,6 +68,12 @@ if [ "$set_name" = study ] || [ "$set_name" = all ]; then
     for share in 0.625 0.75 1; do cases+=("--nodes 96 --seed $seed --low-share $share"); done
     for nodes in 24 48 192; do cases+=("--nodes $nodes --seed $seed"); done
     for share in 0.03125 0.0625 0.1875; do cases+=("--nodes 96 --seed $seed --leaf-share $share"); done
+  done
+fi
+if [ "$set_name" = order ]; then
+  for seed in 1 2; do
+    cases+=("--shape chains --nodes 340 --seed $seed --ray-order chains" "--shape chains --nodes 340 --seed $seed --ray-order drawn")
+    for nodes in 96 340; do cases+=("--nodes $nodes --seed $seed --same-ray" "--nodes $nodes --seed $seed $varied --same-ray"); done
   done
 fi
 if [ "$set_name" = spread ]; then

@@ -138,6 +138,84 @@ def place(root, low_share):
         bvh.assign_group(node, (LEAF_BASE + number * GROUP_BYTES) // bvh.NODE_BYTES)
 
 
+# Chains: eight chains of nodes, each on one bank, under a root and four
+# nodes that each hold two chain heads. A chain's nodes all have one child,
+# the next node of the chain or, at the bottom, a leaf, so every box of a
+# chain is its leaf's box. The four nodes under the root take one line of
+# banks 0 to 3, so the chains on those banks are two nodes shorter and every
+# bank serves the same number of node tests when every chain gets the same
+# number of rays.
+CHAINS = 8
+CHAIN_HALF = 4.0
+
+
+def chain_lengths(below):
+    """Nodes of each chain, banks 0 to 7, for `below` nodes under the root."""
+    chained = below - 4
+    if chained < 8 * 3 or (chained + 8) % 8:
+        fail("--shape chains needs 4 + 8 * n - 8 nodes below the root (n >= 4), as 340 for n = 43")
+    longest = (chained + 8) // 8
+    return [longest - 2] * 4 + [longest] * 4
+
+
+def chain_tree(below, extent):
+    """Root, the four nodes under it, and the chains; the chains' leaf boxes
+    sit at the centres of the eight octants of the root box."""
+    lengths = chain_lengths(below)
+    centres = []
+    for k in range(CHAINS):
+        centres.append([(1 if (k >> axis) & 1 else -1) * extent[axis] / 4 for axis in range(3)])
+    heads = []
+    for k in range(CHAINS):
+        lo = [f32(centres[k][axis] - CHAIN_HALF) for axis in range(3)]
+        hi = [f32(centres[k][axis] + CHAIN_HALF) for axis in range(3)]
+        node = Node([Leaf(lo, hi)])
+        chain = [node]
+        for _ in range(lengths[k] - 1):
+            node = Node([node])
+            chain.append(node)
+        heads.append(list(reversed(chain)))
+    pairs = [Node([heads[2 * i][0], heads[2 * i + 1][0]]) for i in range(4)]
+    root = Node(pairs)
+    return root, pairs, heads, centres
+
+
+def place_chains(root, pairs, heads):
+    """Pairs on line 0 of banks 0 to 3, each chain down its own bank from the
+    pair's line (banks 0 to 3) or line 0 (banks 4 to 7), root on line 63 of
+    bank 0."""
+    root.address = NODE_BASE + ROOT_LINE * 512
+    bvh.assign_group(root, NODE_BASE // bvh.NODE_BYTES)
+    for i, pair in enumerate(pairs):
+        # Both heads of a pair sit side by side on the line below the pair
+        # for banks 0 to 3; the heads on banks 4 to 7 start from line 0
+        first, second = heads[2 * i], heads[2 * i + 1]
+        line = 1 if 2 * i < 4 else 0
+        bvh.assign_group(pair, (NODE_BASE + line * 512 + 2 * i * bvh.NODE_BYTES) // bvh.NODE_BYTES)
+        for k, chain in ((2 * i, first), (2 * i + 1, second)):
+            line = 1 if k < 4 else 0
+            for depth, node in enumerate(chain[:-1]):
+                below_line = line + depth + 1
+                if below_line >= LINES or (k == 0 and below_line == ROOT_LINE):
+                    fail("chain %d runs past the bank's lines" % k)
+                bvh.assign_group(node, (NODE_BASE + below_line * 512 + k * bvh.NODE_BYTES) // bvh.NODE_BYTES)
+            bvh.assign_group(chain[-1], (LEAF_BASE + k * GROUP_BYTES) // bvh.NODE_BYTES)
+
+
+def chain_ray(rng, line, centre):
+    """Ray that starts near a chain's leaf centre and ends inside its box, so
+    that it tests the root, the chain's pair and the whole chain."""
+    origin = [f32(centre[axis] + rng.uniform(-0.5, 0.5) * CHAIN_HALF) for axis in range(3)]
+    while True:
+        heading = [rng.gauss(0, 1) for _ in range(3)]
+        if min(abs(v) for v in heading) > 0.05:
+            break
+    heading = [f32(v) for v in heading]
+    inverse = [make_cases.inverse_bits(rng, v) for v in heading]
+    tmax = bits(0.2 * CHAIN_HALF / max(abs(v) for v in heading))
+    return Ray(ray_id(rng, line), [bits(v) for v in origin], inverse, tmax)
+
+
 def middle_ray(rng, line, lo, hi, shape):
     """Ray through the middle of the root box (shape.aim of its extent on
     every axis), from inside the box or from a shell around it.
@@ -176,6 +254,10 @@ def middle_ray(rng, line, lo, hi, shape):
 
 def case_name(arguments):
     name = "resident_n%d_s%d" % (arguments.nodes, arguments.seed)
+    if arguments.shape == "chains":
+        return "chains_n%d_s%d_%s" % (arguments.nodes, arguments.seed, arguments.ray_order)
+    if arguments.same_ray:
+        name += "_same"
     if arguments.leaf_share != 0.125:
         name += "_leaf%g" % arguments.leaf_share
     if arguments.low_share != 0.5:
@@ -209,6 +291,14 @@ def main():
     parser.add_argument("--finite-tmax", type=float, nargs=2, default=(0.0, 0.0), metavar=("SHARE", "BOUND"),
                         help="share of rays whose t-max is drawn from 0 to BOUND instead of +infinity")
     parser.add_argument("--parallel", type=float, default=0.0, help="share of direction components set to zero")
+    parser.add_argument("--shape", choices=("tree", "chains"), default="tree",
+                        help="tree: the 4-ary tree above; chains: eight single-bank chains under four pairs")
+    parser.add_argument("--ray-order", choices=("chains", "drawn"), default="chains",
+                        help="chains: the first eighth of the rays on chain 0, the next on chain 1 and so on; "
+                             "drawn: each ray on a chain drawn at random")
+    parser.add_argument("--same-ray", action="store_true",
+                        help="tree: every ray a copy of the first one (its own ID), so all rays visit the same "
+                             "nodes in the same order")
     parser.add_argument("--name", help="case folder name")
     arguments = parser.parse_args()
     if arguments.nodes < 4 or arguments.nodes % 4:
@@ -230,14 +320,26 @@ def main():
     if rays_changed(arguments):
         command += " --aim %g --distance %g %g --finite-tmax %g %g --parallel %g" % (
             arguments.aim, *arguments.distance, *arguments.finite_tmax, arguments.parallel)
+    if arguments.shape == "chains":
+        if arguments.same_ray or rays_changed(arguments) or arguments.leaf_share != 0.125 or arguments.low_share != 0.5:
+            fail("--shape chains takes only --nodes, --seed, --rays and --ray-order")
+        command = "%s --shape chains --nodes %d --seed %d --rays %d --ray-order %s" % (
+            GENERATOR, arguments.nodes, arguments.seed, arguments.rays, arguments.ray_order)
+    elif arguments.same_ray:
+        command += " --same-ray"
     started = time.time()
     print("%s: building %s" % (name, command), flush=True)
 
     # Tree, layout and image
     rng = random.Random(arguments.seed)
     extent = [rng.uniform(40.0, 80.0) for _ in range(3)]
-    root, plan, leaf_count, slot_count = build(rng, arguments.nodes, arguments.leaf_share, arguments.cover, extent)
-    place(root, arguments.low_share)
+    if arguments.shape == "chains":
+        root, pairs, heads, centres = chain_tree(arguments.nodes, extent)
+        place_chains(root, pairs, heads)
+        plan, leaf_count, slot_count = [root] + pairs + [n for chain in heads for n in chain], CHAINS, 4 * CHAINS
+    else:
+        root, plan, leaf_count, slot_count = build(rng, arguments.nodes, arguments.leaf_share, arguments.cover, extent)
+        place(root, arguments.low_share)
     image = bvh.image_of(root)
     nodes = [node for node in bvh.nodes_of(root) if node is not root]
     keys = [bvh.line_key(node.address) for node in bvh.nodes_of(root)]
@@ -246,7 +348,19 @@ def main():
 
     # Rays and their traversal
     lo, hi = make_cases.scene_box(root)
-    rays = [middle_ray(rng, line, lo, hi, arguments) for line in range(arguments.rays)]
+    if arguments.shape == "chains":
+        rays = []
+        for line in range(arguments.rays):
+            if arguments.ray_order == "chains":
+                k = line * CHAINS // arguments.rays
+            else:
+                k = rng.randrange(CHAINS)
+            rays.append(chain_ray(rng, line, centres[k]))
+    else:
+        rays = [middle_ray(rng, line, lo, hi, arguments) for line in range(arguments.rays)]
+        if arguments.same_ray:
+            rays = [rays[0]] + [Ray(ray_id(rng, line), rays[0].origin, rays[0].inverse, rays[0].tmax)
+                                for line in range(1, arguments.rays)]
     case = Case(name, root.address, image, rays)
     case.results = [traverse(case.memory, root.address, ray) for ray in rays]
     if any(result.losses for result in case.results):

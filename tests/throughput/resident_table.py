@@ -15,7 +15,9 @@ MATCHER = (8, 9)
 COLUMNS = ["case", "seed", "nodes", "nodes a bank", "rays a tile", "node tests a cycle", "window cycles",
            "whole pass", "leaf requests a node test", "lost in the matcher", "lost elsewhere",
            "slots held", "rays traversing", "banks a tile asks", "10,000-cycle stretches", "after the fill",
-           "held after the fill", "banks asked after the fill", "maximum matching", "seconds"]
+           "held after the fill", "banks asked after the fill", "frames without a node test",
+           "the same after the fill", "maximum matching", "seconds"]
+IDLE = ["frames without a node test", "the same after the fill"]
 
 
 def facts_of(path):
@@ -86,15 +88,21 @@ def stretches(frames, first, last, length):
     return "%.3f to %.3f (%d)" % (min(figures), max(figures), len(figures)) if figures else "-"
 
 
+def idle_frames(frames, first, last):
+    """Frames in (first, last] in which no tile made a node test."""
+    return "%d" % sum(1 for frame in frames if first < frame[0] <= last and frame[1] == 0)
+
+
 def after_fill(frames, slots, changes, log, length):
     """Node tests a cycle over the length cycles that follow the measured pass's filling of every slot."""
     begin = int(re.search(r"\[(\d+)\] workload: measured pass", log).group(1))
     filled = next((edge for edge, held, _ in changes if edge >= begin and held == slots), None)
     if filled is None:
-        return "never filled", "-", "-"
+        return "never filled", "-", "-", "-"
     tests = sum(frame[1] for frame in frames if filled < frame[0] <= filled + length)
     share, _ = held_share(slots, changes, filled, filled + length)
-    return "%.3f" % (tests / length), "%.0f %%" % (100 * share), banks_asked(frames, filled, filled + length)
+    return ("%.3f" % (tests / length), "%.0f %%" % (100 * share), banks_asked(frames, filled, filled + length),
+            idle_frames(frames, filled, filled + length))
 
 
 def row_of(out, size, name):
@@ -150,8 +158,9 @@ def row_of(out, size, name):
     row["slots held"] = "%.0f %%" % (100 * share)
     row["rays traversing"] = "%.1f" % traversing
     row["banks a tile asks"] = banks_asked(frames, first, last)
-    row["after the fill"], row["held after the fill"], row["banks asked after the fill"] = after_fill(
-        frames, slots, changes, log, 10000)
+    row["frames without a node test"] = idle_frames(frames, first, last)
+    (row["after the fill"], row["held after the fill"], row["banks asked after the fill"],
+     row["the same after the fill"]) = after_fill(frames, slots, changes, log, 10000)
     return row, True
 
 
@@ -161,7 +170,9 @@ def span(rows, key, pick=float):
         text = str(row.get(key, "-")).split()[0]
         if text not in ("-", "FAIL", "never"):
             values.append(pick(text))
-    return "%.4f to %.4f" % (min(values), max(values)) if values else "-"
+    if not values:
+        return "-"
+    return ("%d to %d" if pick is int else "%.4f to %.4f") % (min(values), max(values))
 
 
 def write_ranges(out, rows):
@@ -176,7 +187,8 @@ def write_ranges(out, rows):
         lowest = min(passed, key=lambda row: float(row["node tests a cycle"]), default=None)
         lines.append("%s at %s rays a tile: %d of %d seeds passed; %s; lowest seed %s" % (
             case, size, len(passed), len(members),
-            "; ".join("%s %s" % (key, span(passed, key)) for key in keys),
+            "; ".join(["%s %s" % (key, span(passed, key)) for key in keys] +
+                      ["%s %s" % (key, span(passed, key, int)) for key in IDLE]),
             lowest["seed"] if lowest else "-"))
     path = os.path.join(out, "ranges.txt")
     with open(path, "w") as handle:

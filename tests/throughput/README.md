@@ -94,18 +94,30 @@ The tree is 4-ary and is built breadth first. The root's four children and every
 
 A node at byte address *A* lives in bank *A*[8:6], line *A*[14:9], so with this placement every node has a line of its own and every bank holds the same number of nodes to within one. With the default rays every ray visits every node (97 node tests a ray for 96 nodes); the varied rays make slightly fewer (94 to 96 a ray for 96 nodes, 330 to 337 for 340), since a ray with a zero direction component or a short t-max misses some boxes. No ray overflows its stack ring (at most 4 entries). The generator checks the unique lines, the ring and the leaf port's limit of 0.5 leaf requests a node test, and it writes the case's facts to `resident.txt` in the case folder. The first line of every file that it writes gives the command that wrote it.
 
+### Rays in order and copies of one ray
+
+Two other kinds of case keep the node tests of the whole pass spread evenly over the banks, as the balanced resident workloads of the specification do (Specification, Size and throughput), while the rays that start together ask for the same banks:
+
+| Option | Case |
+| --- | --- |
+| `--same-ray` | the 4-ary tree above with every ray a copy of the first one under its own ID, so that every ray visits the same nodes in the same order (busiest bank 0.1237 of the node tests on 96 nodes, 0.1262 on 340) |
+| `--shape chains --ray-order chains` | eight chains of nodes, one a bank, under a root and four nodes that each hold two chain heads on one line of banks 0 to 3. Every chain node has one child, the next node or at the bottom a leaf, whose box of 8 units a side sits at the centre of one octant of the root box. The chains on banks 0 to 3 are two nodes shorter (41 and 43 nodes for `--nodes 340`), so that each bank serves 5,375 of the 44,000 node tests (0.122). Each ray starts within the middle half of a leaf box and ends inside it, so it tests the root, its chain's pair node and the whole chain. The first eighth of the rays takes chain 0, the next chain 1, and so on |
+| `--shape chains --ray-order drawn` | the same tree with each ray's chain drawn at random |
+
+The `order` set of `resident.sh` runs two seeds of each: the chains in both orders at 340 nodes, and copies of one ray with both families of rays on 96 and 340 nodes. With copies of one ray the two families differ only in the ray that is copied.
+
 ### Running
 
 Run the script from anywhere in the checkout and name a build folder of your own:
 
-    tests/throughput/resident.sh [-r REVISION] [-s "16 32"] [-j JOBS] [-c main|study|all|spread] [-n SEEDS] [-f FIRST] [-t "96 340"] BUILD
+    tests/throughput/resident.sh [-r REVISION] [-s "16 32"] [-j JOBS] [-c main|study|all|spread|order] [-n SEEDS] [-f FIRST] [-t "96 340"] BUILD
 
 | Option | Default | Meaning |
 | --- | --- | --- |
 | `-r` | `HEAD` | revision whose `rtl/`, `tb/`, `designs/` and `tests/cases/` are exported with `git archive` |
 | `-s` | `16 32` | values of `RAYS_PER_TILE`; each gets its own copy of the sources with `rtl/rtu_pkg.sv` changed and its own bench |
 | `-j` | 4 | bench runs at a time |
-| `-c` | `main` | `main`: four seeds of the 96-node shape and two of the 340-node shape; `study`: two seeds each of a bank imbalance (`--low-share` 0.625, 0.75, 1), of 24, 48 and 192 nodes, and of leaf shares 1/32, 1/16 and 3/16; `all`: both; `spread`: many seeds of the balanced shapes, each with both families of rays |
+| `-c` | `main` | `main`: four seeds of the 96-node shape and two of the 340-node shape; `study`: two seeds each of a bank imbalance (`--low-share` 0.625, 0.75, 1), of 24, 48 and 192 nodes, and of leaf shares 1/32, 1/16 and 3/16; `all`: both; `spread`: many seeds of the balanced shapes, each with both families of rays; `order`: the chains and the copies of one ray above |
 | `-n` | 32 | `spread`: seeds a shape |
 | `-f` | 1 | `spread`: first seed |
 | `-t` | `96 340` | `spread`: node counts of the shapes |
@@ -143,6 +155,7 @@ The figure is the bench's own: node tests counted by `NODES` between its two rea
 | banks a tile asks | mean number of banks in a requesting tile's phase 2 mask |
 | 10,000-cycle stretches | lowest and highest rate of the whole 10,000-cycle stretches of the window, and their count |
 | after the fill | rate over the 10,000 cycles that follow the first cycle of the measured pass in which every slot is held, with the share of those cycles in which every slot stays held and the banks a tile asks |
+| frames without a node test, the same after the fill | frames of the window, and of the 10,000 cycles after the fill, in which no tile made a node test. The matcher makes at least one a frame while some tile asks for a bank or a root test (the frame floor proof of `tests/equiv`), so a frame counted here is one in which no tile asked. The project's `workload` case counts some after the fill, because its measured pass ends within those 10,000 cycles |
 | maximum matching | node tests a cycle if a maximum matching of the sampled requests had paired the tiles (the frame table's bound over the bench's window cycles) |
 | lost in the matcher, lost elsewhere | the frame table's classes of the tile frames without a node test |
 
