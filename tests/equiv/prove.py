@@ -46,6 +46,7 @@ FETCH_EVERY = ("    end else begin\n"
                "        fetch_next <= fetch_pick;\n"
                "      end\n"
                "    end\n")
+MOVER = "    mover = ((waiting & has_step) != '0) ? first_one(waiting & has_step) : first_one(moving);\n"
 TRAILING = "      if (offset[i]) begin\n        offset_trailing = 3'(i);"
 ADDRESS_STEP = ("      if (phase == 2'd3) begin\n"
                 "        bank_address[b] <= {fill_here[b] ? fill_line : read_line[b], 2'd0};\n"
@@ -78,6 +79,8 @@ UNITS = {
              "miter": "node_bank_miter.v", "memory": True},
     "buffer": {"files": BANK_FILES, "tops": ["rtu_node_buffer", "rtu_node_buffer_gate"], "miter": "buffer_miter.v"},
     "turns": {"files": MATCHER_FILES, "tops": ["rtu_matcher"], "miter": "fetch_turns.v", "single_clock": True},
+    "floor": {"files": MATCHER_FILES, "tops": ["rtu_matcher"], "miter": "frame_floor.v", "single_clock": True,
+              "expose": ["draft_q", "open_q"]},
     "order": {"files": BANK_FILES, "tops": ["rtu_sram_256x128", "rtu_node_read"], "miter": "bank_order_miter.v",
               "memory": True},
 }
@@ -107,6 +110,13 @@ PROOFS = [
              "but phase 2) breaks",
      "gates": [],
      "control": ("mutant 112", [("rtl/rtu_matcher.sv", "rtu_matcher_gate", [(FETCH_STEP, FETCH_EVERY)])],
+                 {"MUTANT": "1"})},
+    {"name": "frame floor", "unit": "floor", "engine": "induction", "depth": 12, "kind": "property",
+     "what": "rtu_matcher: a tile that asks for a usable bank in phase 2 means a read grant of a bank that its tile "
+             "asked for, on a bank of its own, and a root request a root grant",
+     "gates": [],
+     "control": ("the last stage without its move of a waiting tile onto a free bank",
+                 [("rtl/rtu_matcher.sv", "rtu_matcher_gate", [(MOVER, "    mover = first_one(moving);\n")])],
                  {"MUTANT": "1"})},
     {"name": "rtu_tile 26", "unit": "plane", "engine": "pdr",
      "what": "rtu_plane, far plane: offset[2] stuck at 1 as the condition of the trailing-zero count",
@@ -153,8 +163,11 @@ def yosys_script(unit, gates, defines, aiger):
     tops = " ".join("--top %s" % top for top in dict.fromkeys(modules))
     parameters = " ".join("-G %s" % value for value in unit.get("parameters", []))
     reading.append("read_slang %s %s --single-unit --ignore-timing --ignore-assertions %s" % (tops, parameters, " ".join(files)))
+    gate_names = [os.path.splitext(os.path.basename(gate))[0] for gate in gates]
     for signal in unit.get("expose", []):
-        reading.append("expose %s/w:%s %s_gate/w:%s" % (unit["tops"][0], signal, unit["tops"][0], signal))
+        selection = ["%s/w:%s" % (module, signal) for module in [unit["tops"][0]] + gate_names
+                     if module.startswith(unit["tops"][0])]
+        reading.append("expose %s" % " ".join(selection))
     macros = " ".join("-D%s=%s" % (key, value.replace(" ", "")) for key, value in defines.items())
     reading.append("read_verilog -formal %s %s" % (macros, os.path.join(HERE, unit["miter"])))
     steps = reading + ["hierarchy -top %s" % os.path.splitext(unit["miter"])[0], "proc", "flatten"]
@@ -179,13 +192,13 @@ def output_literal(path):
     return int(lines[1 + latches].split()[0])
 
 
-def abc(work, aiger, engine):
+def abc(work, aiger, engine, depth=DEPTH):
     reduced = os.path.join(work, "reduced.aig")
     commands = "read_aiger %s; strash; scleanup; &get; &scorr; &put; write_aiger -s %s; " % (aiger, reduced)
     if engine == "pdr":
         commands += "pdr -T %d" % ENGINE_SECONDS
     else:
-        commands += "bmc3 -F %d; ind -F %d" % (DEPTH, DEPTH)
+        commands += "bmc3 -F %d; ind -F %d" % (depth, depth)
     result = subprocess.run(["yosys-abc", "-c", commands], capture_output=True, text=True, timeout=ENGINE_SECONDS + 300)
     log = result.stdout + result.stderr
     with open(os.path.join(work, "abc.log"), "w") as handle:
@@ -197,8 +210,8 @@ def abc(work, aiger, engine):
         return "equivalent", "the miter's output is constant 0 after signal correspondence"
     if engine == "pdr" and "Property proved" in log:
         return "equivalent", "property-directed reachability"
-    if engine == "induction" and "Networks are equivalent" in log and ("No output asserted in %d frames" % DEPTH) in log:
-        return "equivalent", "%d-step induction and bounded check" % DEPTH
+    if engine == "induction" and "Networks are equivalent" in log and ("No output asserted in %d frames" % depth) in log:
+        return "equivalent", "%d-step induction and bounded check" % depth
     return "undecided", "no verdict from yosys-abc (see %s)" % os.path.join(work, "abc.log")
 
 
@@ -215,7 +228,7 @@ def attempt(proof, gates, defines, label, keep):
                                 os.path.join(work, "miter.ys")], capture_output=True, text=True, timeout=1800)
         if built.returncode != 0 or not os.path.exists(aiger):
             return "error", "yosys failed (see %s)" % os.path.join(work, "yosys.log")
-        verdict, how = abc(work, aiger, proof["engine"])
+        verdict, how = abc(work, aiger, proof["engine"], proof.get("depth", DEPTH))
     except (RuntimeError, OSError, subprocess.TimeoutExpired) as problem:
         return "error", str(problem)
     finally:
