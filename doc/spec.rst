@@ -564,61 +564,105 @@ alone. The records in ``runs/`` give the counts of each synthesis.
    * - ``RAYS_PER_TILE``
      - Tile cells (Yosys and ABC, boundaries kept)
      - Workload, nodes per cycle
-     - Balanced resident workloads, nodes per cycle
-     - The same, 10,000 cycles after many rays start together
+     - Every balanced resident workload, either window, nodes per cycle
+     - Drawn rays on balanced 4-ary trees, steady window, measured
+     - The same, 10,000 cycles after many rays start together, measured
    * - 32
      - 47,581
      - 1.9945
-     - 1.93 to 1.99
-     - 1.81 to 1.99
+     - at least 0.25
+     - 1.9378 to 1.9948
+     - 1.807 to 1.992
    * - 24
      - 43,601
      - 1.9819
-     - 1.92 to 1.99
-     - 1.79 to 1.98
+     - at least 0.25
+     - 1.9274 to 1.9917
+     - 1.765 to 1.984
    * - 16
      - 39,584
      - 1.9210
-     - 1.85 to 1.94
-     - 1.72 to 1.90
+     - at least 0.25
+     - 1.8590 to 1.9364
+     - 1.726 to 1.901
 
 The top synthesises to 24,592 cells in the flow against its estimate of
 17,000, and placement adds about 5,800 repeaters and buffers. The crossbar
 is the largest unit (7,773 cells in a synthesis of the top alone), followed
 by the fill feeder (2,921) and the node-buffer control (2,699).
 
-The node-per-cycle figures are on the RTL of commit ``35cba55``. The
-workload column is the bench's steady window (from the done record of the
-first eighth of the measured pass's rays to the offer of its last ray) on
-the project's workload case, which visits 0.135 leaf requests per node
-test, well below the 0.5 that the leaf port allows at 2 nodes a cycle. The
-resident columns hold for balanced resident workloads: trees whose every
-visited node stays in the node buffer and whose node tests spread evenly
-over the eight banks (the busiest bank takes at most 0.127 of them), as
-the 4-ary trees of 24 to 340 nodes of ``tests/throughput`` with rays from
-two families of starts and directions (runs ``throughput_spread`` and
-``throughput``, 274 cases at 24 and at 32 rays a tile and 146 at 16). The
-first resident column is the same steady window; the second is the 10,000
-cycles after every ray slot first fills, while the rays still run in step.
-The lower end of each range lies at least 0.005 below the lowest case
-measured, rounded down to the hundredth, since a tree not tried can read
-lower than any one sample; the upper end is the highest, to the hundredth.
+The node-per-cycle figures are on the RTL of commit ``35cba55``, which the
+RTL has not changed since. The workload column is the bench's steady window
+(from the done record of the first eighth of the measured pass's rays to
+the offer of its last ray) on the project's workload case, which visits
+0.135 leaf requests per node test, well below the 0.5 that the leaf port
+allows at 2 nodes a cycle.
+
+Balanced resident workloads are those whose every visited node stays in
+the node buffer and whose node tests spread evenly over the eight banks:
+the busiest bank takes at most 0.127 of the node tests of the pass. On
+every one of them, at every size, the RTU makes at least 0.25 node tests a
+cycle, one a frame, over any window in which some tile asks for a bank or
+for a root test in every frame. The basis is a property of the matcher,
+proved for every sequence of requests, fills and resets, with the tiles
+asking nothing from each reset to the end of the first frame after it: in
+every frame in which a tile that tests no root, fetches nothing and
+receives no fill asks for a bank that no fill takes, some tile receives a
+read of a bank that it asked for, on a bank that no other tile reads, and
+a tile that asks for a root test without a fill receives one. On a
+resident workload each such grant carries a node test (Tile interface,
+Requests and grants). That some tile asks in every frame is measured, not
+proved: it held in every frame of both windows of every balanced resident
+case measured in runs ``throughput_after_fill`` and ``throughput_order``.
+A lower end much higher cannot hold for every balanced resident workload,
+in either window, because the definition bounds the banks' shares over
+the whole pass and not over a window, so rays that run together can keep
+asking for one bank. Eight chains of nodes, one a bank, each node with one
+child, under a root and four nodes that hold two chain heads each, with
+the first eighth of the rays on chain 0, the next on chain 1 and so on,
+give every bank 0.122 of the node tests; the RTU reads 0.333, 0.589 and
+0.687 on them at 16, 24 and 32 rays a tile in the 10,000 cycles after
+every slot first fills, and 0.652, 0.890 and 1.028 over the steady window.
+The same tree with each ray's chain drawn at random, which is not balanced
+(its busiest bank takes 0.13 to 0.14 of the node tests), reads 1.881 to
+2.000 in either window.
+
+The two measured columns give the lowest and highest case measured on the
+4-ary trees of 24 to 340 nodes of ``tests/throughput``, each ray drawn on
+its own from one of two families of starts and directions (runs
+``throughput``, ``throughput_spread`` and ``throughput_after_fill``, 386
+cases at 16 rays a tile and 514 at 24 and at 32). They are measurements,
+not limits: a tree or a set of rays not tried can read lower, down to the
+lower end above. The first is the bench's steady window; the second is
+the 10,000 cycles after every ray slot first fills, while the rays that
+started together still run in step. That window varies from tree to tree
+much more than the steady one: on 120 trees of 96 nodes at 16 rays a tile
+each with both families of rays, it reads 1.726 to 1.852, against 1.8590
+to 1.9106 over the steady window.
 
 The throughput target of 2 nodes a cycle equals the capacity of the eight
 banks and the eight tiles, so every frame of every tile must carry a node
-test. The RTU misses it. Every frame short of 2.0 is lost in the matcher,
-which pairs fewer tiles with banks than a maximum matching of the same
-requests would (1.97 to 2.00 on the same workloads). The rate depends on
-these, in order of weight:
+test. The RTU misses it. On balanced resident workloads nearly every frame
+short of 2.0 is lost in the matcher, which pairs fewer tiles with banks
+than a maximum matching of the same requests would (1.97 to 2.00 over the
+steady window of the drawn rays); a few frames of some cases, up to 25 of
+a window, go to requests held back for queue room. The rate depends on these, in order of weight:
 
 - The spread of node tests over the banks: a bank serves one node every 4
-  cycles, so the rate is at most 0.25 divided by the busiest bank's share
-  of node tests.
-- The rays a tile, as the table gives them.
-- On balanced trees, the tree, through the number of distinct banks that a
-  tile's waiting rays ask for at once: over the trees of one size the rate
-  follows that number closely (correlation 0.89 to 0.96), and the larger
-  trees, on which it is lower, read lower (340 nodes against 96 at 32 rays
-  a tile: 5.6 to 6.0 banks against 5.9 to 6.4). The share of leaf requests
-  and the rays' starts and directions move it little.
-- Rays that start together, the last column.
+  cycles, so the rate over a window is at most 0.25 divided by the
+  busiest bank's share of the node tests of that window.
+- How many distinct banks a tile's waiting rays ask for at once. Rays that
+  start together and visit the same nodes in the same order ask for the
+  same banks in step: the chains above, and copies of one ray on the 4-ary
+  trees, which read 1.594 to 1.687 at 16 rays a tile and 1.595 to 1.794 at
+  32 in the 10,000 cycles after the fill (1.879 to 1.895 and 1.912 to
+  1.934 over the steady window). On drawn rays over balanced trees of one
+  size the rate follows that number closely (correlation 0.89 to 0.96), and
+  the larger trees, on which it is lower, read lower (340 nodes against 96
+  at 32 rays a tile: 5.6 to 6.0 banks against 5.9 to 6.4). The share of
+  leaf requests moves it little.
+- The rays a tile, as the table gives them: more rays a tile ask for more
+  distinct banks.
+- Rays that start together, the last column: in the 10,000 cycles after
+  every slot first fills the rays still run in step and ask for fewer
+  distinct banks than over the steady window.

@@ -452,10 +452,12 @@ What the spread shows:
   two matcher classes.
 - The 10,000 cycles after the fill read 0.01 to 0.15 below the window.
 
-The specification's table states each range from these runs and the
-table above: its lower end lies at least 0.005 below the lowest case
-measured, rounded down to the hundredth, and its upper end is the highest
-case to the hundredth. Over the window at 16, 24 and 32 rays a tile the
+Until the runs of the next section, the specification's table stated each
+range from these runs and the table above as a range that balanced
+resident workloads hold: its lower end lay at least 0.005 below the lowest
+case measured, rounded down to the hundredth, and its upper end was the
+highest case to the hundredth. The next section shows that such lower ends
+do not hold for trees and rays not tried. Over the window at 16, 24 and 32 rays a tile the
 lowest cases read 1.8619, 1.9274 and 1.9378 and the highest 1.9364,
 1.9917 and 1.9948 (1.85 to 1.94, 1.92 to 1.99 and 1.93 to 1.99); after the
 fill the lowest read 1.728, 1.804 and 1.818 and the highest 1.901, 1.984
@@ -484,6 +486,180 @@ The figure depends on these, in order of weight:
   tests, which need no bank. The share of leaf requests (0.08 to 0.43 a
   node test) has no visible effect.
 
+Many rays starting together (runs ``throughput_after_fill`` and ``throughput_order``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rate in the 10,000 cycles after every slot first fills varies from
+tree to tree much more than over the steady window, so lower ends taken
+0.005 below the lowest of a sample of trees need not hold for trees not
+tried. Two runs measure how far it varies on more trees of one shape, and
+how far the definition of a balanced resident workload lets it go. The RTL and bench
+are those of commit ``04b83da`` (the RTL of ``35cba55``), the generator
+and scripts those of this record's commit, Verilator 5.046, at 16, 24 and
+32 rays a tile::
+
+   tests/throughput/resident.sh -s "16 24 32" -c spread -n 120 -t 96 -j 12 BUILD    (throughput_after_fill, about 40 min)
+   tests/throughput/resident.sh -s "16 24 32" -c order -j 3 BUILD                  (throughput_order, about 20 min)
+
+All 723 and 39 bench runs passed, every frame table added up, and the
+bench's leaf, counter and no-fetch checks held. The tables were written
+again by this commit's ``resident_table.py``, which adds the count of
+frames without a node test.
+
+Run ``throughput_after_fill``, 120 trees of 96 nodes, each with both
+families of rays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 26 26 24
+
+   * - Rays
+     - Rays a tile
+     - After the fill, lowest to highest (mean, standard deviation)
+     - Steady window (mean, standard deviation)
+     - Banks a tile asks after the fill
+   * - default
+     - 16
+     - 1.726 to 1.849 (1.800, 0.029)
+     - 1.8607 to 1.9106 (1.8833, 0.0080)
+     - 3.82 to 4.29
+   * - varied
+     - 16
+     - 1.729 to 1.852 (1.801, 0.028)
+     - 1.8590 to 1.9061 (1.8836, 0.0078)
+     - 3.83 to 4.34
+   * - default
+     - 24
+     - 1.796 to 1.926 (1.877, 0.030)
+     - 1.9293 to 1.9719 (1.9543, 0.0083)
+     - 4.56 to 5.40
+   * - varied
+     - 24
+     - 1.765 to 1.928 (1.876, 0.030)
+     - 1.9280 to 1.9758 (1.9545, 0.0085)
+     - 4.44 to 5.42
+   * - default
+     - 32
+     - 1.814 to 1.955 (1.902, 0.029)
+     - 1.9554 to 1.9864 (1.9758, 0.0060)
+     - 4.69 to 5.90
+   * - varied
+     - 32
+     - 1.807 to 1.950 (1.901, 0.029)
+     - 1.9516 to 1.9886 (1.9757, 0.0062)
+     - 4.78 to 5.86
+
+- After the fill the rate spreads about 3.5 times as widely over trees as
+  over the steady window, and the two correlate only at 0.17 to 0.56, so
+  the steady window's range says little about the other.
+- The rate after the fill follows the banks that a tile asks for in that
+  window (correlation 0.89 to 0.93). The tree sets most of it: on the
+  same tree the two families' figures correlate at 0.81 to 0.83.
+- The lowest after the fill, 1.726 at 16, 1.765 at 24 and 1.807 at 32,
+  lie below the lowest of the earlier runs at 24 and 32 (1.804 and 1.818)
+  and below the lower ends that the specification then listed at those
+  sizes (1.79 and 1.81). With a standard deviation of 0.03 over trees, a
+  lower end 0.005 below a sample's lowest is not a bound for trees not
+  tried.
+- In 2 of the 720 runs one or two frames went to requests held back for
+  queue room; every other lost frame is in the two matcher classes. The
+  maximum matching of the same requests gives 1.9698 to 1.9989 over the
+  steady window.
+
+Run ``throughput_order`` builds balanced resident workloads on which the
+rays that start together ask for the same banks (``tests/throughput``
+README, Rays in order and copies of one ray), two seeds each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Case
+     - Rays a tile
+     - Steady window
+     - After the fill
+     - Banks a tile asks (steady window)
+   * - Chains, rays chain by chain
+     - 16, 24, 32
+     - 0.6518, 0.8896, 1.0280
+     - 0.333, 0.589, 0.687
+     - 2.13, 3.22, 3.47
+   * - Chains, each ray's chain drawn
+     - 16, 24, 32
+     - 1.8810 to 1.9021, 1.9767 to 1.9791, 1.9960 to 1.9985
+     - 1.939 to 1.944, 1.990 to 1.993, 1.999 to 2.000
+     - 4.49 to 4.67, 5.69 to 5.91, 6.67 to 6.69
+   * - Copies of one ray, 96 nodes, both families
+     - 16, 24, 32
+     - 1.8791 to 1.8870, 1.9250 to 1.9473, 1.9189 to 1.9336
+     - 1.601 to 1.687, 1.619 to 1.776, 1.595 to 1.794
+     - 4.32 to 4.36, 5.27 to 5.44, 5.45 to 5.70
+   * - Copies of one ray, 340 nodes, both families
+     - 16, 24, 32
+     - 1.8899 to 1.8950, 1.9088 to 1.9164, 1.9117 to 1.9135
+     - 1.594 to 1.619, 1.635 to 1.661, 1.666 to 1.669
+     - 4.35 to 4.39, 4.98 to 5.10, 5.24 to 5.27
+
+- The chains in chain order and the copies of one ray are balanced
+  resident workloads by the specification's definition: every bank
+  serves 0.122 of the node tests of the chains, and the busiest bank
+  0.1237 (96 nodes) or 0.1261 (340 nodes) of the copies. With the rays
+  chain by chain the slots hold the rays of one to three chains at a
+  time, all asking for one to three banks, and the rate falls to 0.33 to
+  0.69 after the fill. The two seeds of the chains in chain order give the
+  same figures.
+- The chains with each ray's chain drawn are not balanced over the pass
+  (the busiest bank takes 0.1387 and 0.1315 of the node tests, from the
+  draw of 1,000 rays over eight chains), but the rays of one window ask
+  for many banks, and the rate stays at 1.88 to 2.00.
+- Copies of one ray ask for the same banks in step for longer than drawn
+  rays: after the fill they read 0.01 to 0.21 below the drawn rays'
+  lowest on the same shapes, and over the steady window they lie within
+  0.06 of the drawn rays' mean, at or below it from 24 rays a tile.
+- Every lost frame is in the two matcher classes.
+
+The frame floor. The lower end that holds for every balanced resident
+workload rests on a property of the matcher, which ``tests/equiv/prove.py``
+proves ("frame floor", ``tests/equiv/README.md``): in every frame in which
+a tile that tests no root, fetches nothing and gets no fill asks in phase
+2 for a bank that the fill leaves free, some tile receives a read grant of
+a bank that it asked for, no two read grants name the same bank, and a
+root request without a fill receives a root grant. The whole script, run
+with this record's commit::
+
+   equiv: frame floor, design: holds (12-step induction and bounded check), 9 s
+   equiv: frame floor, control: the last stage without its move of a waiting tile onto a free bank
+   equiv: frame floor, control: fails (the property fails in frame 8), 3 s
+   PASS
+
+The other six proofs of the script gave their recorded verdicts again in
+the same run. Property-directed reachability (900 s) and a 40-step
+induction (1,200 s) gave no verdict on the property alone; with the
+matching invariant of the draft added to the check, the induction closes
+in 12 steps. A first form of the check failed in frame 22 on a reset
+held for several cycles while the tiles asked: the matcher's draft is not
+cleared by the reset, and augment steps of repeated phase 0 left two tiles
+on one bank. The tiles ask for nothing at reset, so the check holds the
+requests at zero until the first phase 3 after each reset, which draws the
+draft again from empty requests.
+
+The floor needs some tile to ask for a bank or a root test in every
+frame. In both windows of every bench run of the two runs above but the
+project's workload case (750 balanced resident runs and the 6 of the
+chains with drawn rays; 8,002,259 and 655,695 frames counted, the workload
+case's among them) no frame was without a node test. The project's ``workload`` case, which is
+not balanced, has 97 to 156 frames without one after the fill at each size,
+because its measured pass ends within those 10,000 cycles.
+
+The specification's table now gives, at every size, the lower end of 0.25
+node tests a cycle for every balanced resident workload in either window,
+on the basis of the frame floor, and the two measured columns as the
+lowest and highest cases of the drawn rays on the 4-ary trees (runs
+``throughput``, ``throughput_spread`` and ``throughput_after_fill``):
+1.8590 to 1.9364, 1.9274 to 1.9917 and 1.9378 to 1.9948 over the steady
+window, and 1.726 to 1.901, 1.765 to 1.984 and 1.807 to 1.992 after the
+fill, at 16, 24 and 32 rays a tile.
+
 Not checked
 -----------
 
@@ -491,9 +667,13 @@ Not checked
   (``test=workload``, seed 1, 16 rays a tile). The resident workloads are
   one family of tree shapes with random seeds, two families of rays and
   one bench seed; a resident workload of another shape can read below
-  their range, and the stated lower ends hold only a margin of 0.005 to
-  0.01 below the lowest case measured. Why some trees make a tile's rays
-  ask for fewer distinct banks was not traced to a property of the tree.
+  their range, and the measured columns of the specification are the
+  lowest and highest cases, not bounds. The frame floor's condition, that
+  some tile asks in every frame, is measured on these runs, not proved.
+  Why some trees make a tile's rays ask for fewer distinct banks was not
+  traced to a property of the tree, and no workload was searched for the
+  lowest rate that the definition allows between the floor and the
+  chains' 0.333.
 - The gains are counted on fixed requests. Neither change was written,
   simulated, synthesised or timed.
 - The monitor's build takes the behavioural clock gate of ``tests/unit``

@@ -53,7 +53,7 @@ uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 | Core clock, tile | 1.0 GHz | +5.5 ps WNS at SS, sign-off | `runs/tmax_rebuild.rst` |
 | Core clock, top | 1.0 GHz | this build: -73.8 ps WNS, -86.5 ps TNS at SS, 5 endpoints, at sign-off (open); each timing ECO round met setup in its session (+1.2, +4.2 ps) and missed once its nets were routed (-89.5, -73.8 ps); earlier ECO -48.8 ps, -630.1 ps, 29 endpoints | `runs/eco_wire_model.rst` |
 | Hold | met at SS and FF | tile +5.1 ps at FF and +11.3 ps at SS, top +2.9 ps at FF (sign-off, this build; +5.7 ps earlier ECO); flat across the hierarchy on this build +16.9 ps at SS and +1.2 ps at FF (-1.1 ps at FF on the earlier ECO) | `runs/eco_wire_model.rst`, `make check-flat` |
-| Throughput | 2.0 nodes per cycle | 1.921 on the bench's workload, every lost frame lost in the matcher; the rates on balanced resident workloads at 16 to 32 rays a tile, and what they depend on, are in Specification, Size and throughput (open) | bench `test=workload`, `runs/throughput.rst` |
+| Throughput | 2.0 nodes per cycle | 1.921 on the bench's workload, every lost frame lost in the matcher; on every balanced resident workload at least 0.25 in either window while some tile asks in every frame (the matcher's frame floor, proved), with the measured ranges of drawn rays and what the rate depends on in Specification, Size and throughput (open) | bench `test=workload`, `runs/throughput.rst`, `tests/equiv/prove.py` |
 | Tile size | about 25,000 cells | 40,056 placed, 46,025 after global route (open) | `runs/tmax_rebuild.rst` |
 | Top size | about 17,000 cells | 38,731 placed, 45,927 final (open) | `runs/tmax_rebuild.rst`, `runs/eco_wire_model.rst` |
 | Tile utilization | 58% | 58.4% placed in this build (58.2% for the frozen design) | `make check-floorplan` |
@@ -129,10 +129,23 @@ Closed:
   step in each level's synthesis log. Later commits change only
   documents, run records, the flat rows of the pending list and the
   generated flat table.
+- Throughput after many rays start together: the specification's lower
+  ends for balanced resident workloads, taken 0.005 below the lowest of a
+  sample of trees, did not hold for trees not tried (on 120 more trees of
+  96 nodes the lowest read 1.765 at 24 rays a tile and 1.807 at 32,
+  against 1.79 and 1.81). The size table now gives a lower end of 0.25 at
+  every size with its basis, the frame floor of the matcher, which
+  `tests/equiv/prove.py` proves by a 12-step induction; balanced cases on
+  which the rays ask for the same banks read 0.333 to 0.687 after the fill
+  (chains in order) and 1.594 to 1.794 (copies of one ray); the measured
+  columns are the lowest and highest cases of drawn rays (runs
+  `throughput_after_fill` and `throughput_order` in
+  `runs/throughput.rst`, on the RTL of `35cba55`). No RTL or layout
+  changed.
 - The project's own checks are written and have each been seen to fail on a
   wrong input: scan flush, scan-path proof, flat timing and insertion delay
   (setup at SS, hold at SS and at FF), floorplan targets, drop split, top
-  feed points, spine track budget, mutant proofs.
+  feed points, spine track budget, mutant proofs, the frame floor.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
@@ -171,11 +184,20 @@ Open (each miss is listed in `signoff/pending` with its figure):
   multiplexers were not bound to their segments, which would spread the
   lanes along the whole spine rather than lower their number.
 - The throughput goal: the bench's workload reads 1.921 node tests a
-  cycle, the rates on balanced resident workloads are in the
-  specification's section Size and throughput, and every lost tile frame
-  is lost in the matcher (`runs/throughput.rst`). Two matcher changes with
-  bounds of 1.973 and 1.936 on the bench's workload are proposed and not
-  built.
+  cycle, and every lost tile frame is lost in the matcher
+  (`runs/throughput.rst`). The only lower end that the specification gives
+  for every balanced resident workload is 0.25 node tests a cycle, one a
+  frame, at every size and in either window (section Size and
+  throughput): the definition bounds the banks' shares over a pass, not
+  over a window, and rays that run together chain by chain on balanced
+  banks read 0.333 at 16 rays a tile and 0.687 at 32 in the 10,000 cycles
+  after every slot first fills. The floor rests on a proved property of
+  the matcher and on some tile asking in every frame, which is measured
+  on 750 balanced resident runs, not proved. The figures for drawn rays on
+  the balanced 4-ary trees (1.726 to 1.901 at 16 and 1.807 to 1.992 at 32
+  after the fill) are the lowest and highest cases measured, not bounds.
+  Two matcher changes with bounds of 1.973 and 1.936 on the bench's
+  workload are proposed and not built.
 - The tile and top are above their cell estimates.
 - Top mutants 4 and 9 change only orders that the specification leaves
   free, so no test can see them, and 111 is argued invisible, not proved.
