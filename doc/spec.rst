@@ -604,9 +604,9 @@ the busiest bank takes at most 0.127 of the node tests of the pass. On
 every one of them, at every size, the RTU makes at least 0.25 node tests a
 cycle, one a frame, over any window in which some tile asks for a bank or
 for a root test in every frame. The basis is a property of the matcher,
-proved for every sequence of requests, fills and resets, with the tiles
-asking nothing from each reset to the end of the first frame after it: in
-every frame in which a tile that tests no root, fetches nothing and
+proved in the ``func`` mode for every sequence of requests, fills and
+resets, with the tiles asking nothing from each reset to the end of the
+first frame after it: in every frame in which a tile that tests no root, fetches nothing and
 receives no fill asks for a bank that no fill takes, some tile receives a
 read of a bank that it asked for, on a bank that no other tile reads, and
 a tile that asks for a root test without a fill receives one. On a

@@ -66,8 +66,8 @@ uncertainty, propagated clocks and, at sign-off, extracted parasitics.
 | Power | | tile 16.70 mW on the sustained workload at TT; top 274.9 mW with the tiles and SRAMs | `runs/tmax_rebuild.rst` |
 | Top global route | no overflow | this build: none (61 min), 6,453 M6 gcells hold more guides than free tracks after it and 4,401 after the full reroute of the repaired netlist; earlier build 7,522 and 4,563 | `runs/tmax_rebuild.rst`, `runs/top_read_registers.rst` |
 | Top DRC and routing | clean | detailed route to 0 violations in 9 iterations, each ECO round's route to 0; sign-off DRC, LVS and routing pass; no slew miss at any corner in this build (14 at SS in the earlier ECO) | `runs/tmax_rebuild.rst`, `runs/eco_wire_model.rst` |
-| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `cbba2c4` |
-| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 102 and tile 26 and 99 proved invisible at the ports; top 112, which the bench cannot see, fails a proof of the fetch turns that the specification states; top 99 set aside by the tool | CI on `cbba2c4`, `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | top 99.8% and 99.5%, tile 100% | CI on `cbba2c4` and `103e9fc` |
+| Mutants | 85% (70% in control logic) | top 93.3% (85%), tile 96.7% (95%); top 102 and tile 26 and 99 proved invisible at the ports; top 112, which the bench cannot see, fails a proof of the fetch turns that the specification states; top 99 set aside by the tool | CI on `cbba2c4` and `103e9fc`, `runs/mutants.rst` |
 | Scan | every flop in a chain, lockups at domain changes | 4 chains at the tile, 16 at the top (5,500 top scan flops); flush and scan-path proof pass on this build's final netlists | `make scan-flush check-scan-paths` |
 
 ## Status
@@ -124,11 +124,12 @@ Closed:
   runs in each level's synthesis log of a CI clone here; the failed run's
   console did not show which step stopped). The flow's make now runs one
   job at a time, and a failure prints the flow's own last lines and exit
-  status last. CI passes in 13 min 46 s on a fresh clone of `cbba2c4`
+  status last. CI passed in 13 min 46 s on a fresh clone of `cbba2c4`
   with an empty HOME, its parts side by side, with one Yosys run of that
-  step in each level's synthesis log. Later commits change only
-  documents, run records, the flat rows of the pending list and the
-  generated flat table.
+  step in each level's synthesis log, and again in 13 min 11 s on a fresh
+  clone of `103e9fc`, which adds the throughput cases, the frame floor
+  proof and their documents (CI runs neither script). Later commits
+  change only documents.
 - Throughput after many rays start together: the specification's lower
   ends for balanced resident workloads, taken 0.005 below the lowest of a
   sample of trees, did not hold for trees not tried (on 120 more trees of
